@@ -1,0 +1,2 @@
+# Oberalp-SCCC Vt recovery ECO: the same limits as the frozen design
+include = "signoff/sccc_dec.limits.toml"
