@@ -1,0 +1,85 @@
+==========================================================
+Oberalp-SCCC return-link burst decoder: design review
+==========================================================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements before design work
+began. Each finding below was shown with a failing case worked through the plan.
+The specification and the integration notes carry the fixes, and no requirement
+was eased. A second round of cases on the plan was taken along with the first
+implementation. Its findings follow in section 3.
+
+2. First round
+==============
+
+The following table lists the findings, their severity, the fix and the run or
+check that covers each.
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+1     Outer engine with saturated a-priori values:  serious   Candidate-difference bound derived (specification     bench run saturated; the model
+      the metric spread of 384 passes a spread                3.4); outer a-priori clipped to +/-80 so that 6A +    checks the bound on every compare
+      test, but the candidates into one state                 2C stays below 512; a-posteriori sums re-referenced
+      differ by 640, which the 10-bit compare                 and formed in 12 bits
+      misreads
+2     A burst decoded after another reads that      serious   On the first iteration, outer-to-inner reads give     bench run twice; four-state reset
+      burst's outer-to-inner extrinsics and phase             zero and phase words give equal weights and zero      run
+      sums, or unwritten words after reset                    sums, through a multiplexer after the macro output
+                                                              registers (specification 7.3)
+3     rst_n in mid-pass: the sequencer closes the   serious   Engine clock gates held open while the core is in     bench run core_reset
+      engine clock gates and the engine registers             reset; the minimum rst_n length of 8 cycles covers
+      never see the reset                                     the synchronizer and the reset distribution
+                                                              (specification 10.2)
+4     Channel buffers turned by 90 degrees have     serious   Both buffers upright as the walls of the middle       routing trial of the floorplan;
+      their M4 pins on an edge parallel to M4,                column, pins facing it; a core of at least 312 rows   floorplan check of macro
+      which cannot be reached legally                                                                               orientation
+5     The plan's own stores come to about 12,000    serious   Estimate from stored bits and the add-compare-select  first synthesis count in the run
+      flip-flops, so the cell and area estimate               count; the first synthesis sets the outline           records
+      was low
+6     At two windows an extrinsic bank needs 512 x  serious   Window count limited to 4 or 8 (specification 1)      none needed
+      16 bits, which the kit lacks, and the SRAMs
+      have no write mask
+7     Eight ring writes of a table straddle a       serious   Shadow registers, a commit, a copy only at a burst    bench run config; ring unit test
+      burst start about once in fifty updates, and            start and status bits (specification 9; integration
+      that burst decodes with a mixed table                   notes 4.3)
+8     Ring beats sent in the first two ring_clk     serious   ring_rst_n launched on ring_clk and timed like the    bench run ring; ring unit test
+      cycles after a synchronized ring reset are              ring inputs, with no synchronizer
+      lost, and the ring has no back-pressure
+9     The window-end backward start was said to     minor     The value of the current pass is used (specification  bit-exact comparison with the
+      come from the previous iteration, but it is             5.3 and 6.3)                                          model from the second iteration on
+      written about 480 cycles before it is read
+      in the same pass
+10    Back-to-back pairs of extrinsic macros leave  minor     All four in a row, each pin edge facing a pin         floorplan check of macro
+      a pin edge facing the tiles or another macro            channel of at least 5 um                              orientation and pin channels
+11    A ring output register at the east end sits   minor     The register stays with the node at the west end,     port-skew figure of the first
+      about 290 um down the ring_clk tree and is              and ring_out_* is driven across the strip within its  sign-off run
+      clocked 100 to 200 ps late                              10 ns budget
+====  ============================================  ========  ====================================================  ==================================
+
+3. Second round
+===============
+
+The cases of the second round came from reading the plan and the requirements.
+Each held for the plan. The following table gives the fix and its test.
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+12    A ring write of one table entry between a     serious   The committed set is frozen from the commit until     ring unit test of the hand-over;
+      commit and the next burst start mixes two               the core's acknowledge has dropped; a second commit   bench run config
+      sets, and a copy that meets the write can               in that interval is ignored and flagged (REJECTED)
+      capture a mixture of bits
+13    The outer code was not defined: the feed-     serious   Generators, feed-forward form, coded-bit order and    model self-test; a burst from a
+      forward (7,5) and the recursive systematic              the tail-biting start state are stated                terminal's own encoder is still to
+      (1,5/7) encoders give the same codewords                (specification 2.1)                                   be obtained (open)
+      with other information bits
+14    A core reset alone leaves the ring reporting  serious   The core holds a loaded flag that its reset clears;   ring unit test; bench run
+      a set that is no longer in use, and a toggle            the node sees it and offers the committed set again   core_reset
+      handshake can lose a pending commit                     over a level handshake (specification 10.2)
+15    Sixteen decoders on one ring cannot be        serious   Frames carry a hop count; a node acts on a count of   ring unit test with two chained
+      addressed separately, because every node                zero and marks the frame done (integration notes      nodes
+      matches the same register address                       4.1)
+====  ============================================  ========  ====================================================  ==================================

@@ -1,0 +1,457 @@
+=====================================================
+Oberalp-SCCC return-link burst decoder: specification
+=====================================================
+
+1. Design
+=========
+
+``sccc_dec`` decodes the bursts of one return-link channel of a regenerative
+payload. A burst carries 1,024 information bits in 2,048 pi/2-BPSK symbols,
+coded by a serial concatenation of a four-state, rate-1/2, tail-biting
+convolutional code (outer), a quadratic permutation polynomial (QPP)
+interleaver and an accumulator (inner, rate 1). The decoder runs a fixed eight
+iterations, each an inner pass and then an outer pass, with max-log-MAP engines
+that add an 8-entry correction term on every compare-select of the state
+recursions. Every result is bit-exact against the reference model.
+
+The block is one flat macro on the ASAP7 kit, clocked at 800 MHz (1,250 ps).
+Symbols arrive on an AXI4-Stream input at the north edge, decisions leave on an
+AXI4-Stream output at the south edge, and a byte-wide register ring on its own
+clock carries configuration and status.
+
+The window count ``WINDOWS`` (package ``sccc_pkg``) is 4. A burst is split into
+four windows decoded side by side, one trellis step per cycle in each window,
+by one inner and one outer engine per window. The kit holds extrinsic memories
+of the right shape only for 4 windows (256x32) and 8 windows (128x64), and the
+SRAMs have no write mask, so the count is 4 or 8. The first synthesis gave the
+size that fixed it at 4 (section 11).
+
+2. Code
+=======
+
+2.1 Outer code
+--------------
+
+The outer code is the feed-forward (7,5) code in octal, with the state held in
+a two-bit shift register. For information bit ``u[k]``, ``k`` = 0 to 1023, the
+coded bits are
+
+- ``c[2k]   = u[k] xor u[k-1] xor u[k-2]`` (generator 7),
+- ``c[2k+1] = u[k] xor u[k-2]`` (generator 5),
+
+with indices taken modulo 1,024 (tail-biting: the encoder starts in the state
+``(u[1023], u[1022])`` and ends in it). Coded bit ``c[2k]`` precedes
+``c[2k+1]``. The recursive systematic form of the same code gives the same set
+of codewords with other information bits, so a terminal must use the form given
+here.
+
+The trellis state before step ``k`` is ``s = 2 u[k-1] + u[k-2]``. Input ``u``
+leads to state ``2u + u[k-1]``.
+
+2.2 Interleaver
+---------------
+
+The interleaved sequence is ``b[j] = c[pi(j)]`` for ``j`` = 0 to 2047, with
+
+    ``pi(j) = (31 j + 64 j^2) mod 2048``.
+
+2.3 Inner code and modulation
+-----------------------------
+
+The accumulator gives ``a[j] = a[j-1] xor b[j]`` with ``a[-1] = 0`` at the
+transmitter. The decoder assumes nothing of the start or end state, so a
+180-degree phase error decodes alike. Symbol ``j`` is transmitted as
+``(1 - 2 a[j]) i^(j mod 4)``.
+
+3. Number formats and the max-star unit
+=======================================
+
+The following table lists the formats used throughout.
+
+==================  ========  ==========================================
+Quantity            Bits      Format
+==================  ========  ==========================================
+Channel sample      8         two's complement, I and Q
+Channel LLR         8         two's complement, saturated to +/-127
+Extrinsic LLR       8         two's complement, saturated to +/-127
+State metric        10        modulo 1,024, no normalization
+A-posteriori sum    12        two's complement, re-referenced metrics
+Correction entry    4         unsigned, 0 to 15
+Extrinsic scale     5         unsigned, in sixteenths (default 12)
+Log-weight          6         magnitude of a non-positive weight, 0 to 63
+Phase sum           10        two's complement
+==================  ========  ==========================================
+
+An LLR is ``log P(0) / P(1)``: positive favours bit 0. Arithmetic shifts round
+toward minus infinity. ``sat(x, n)`` limits ``x`` to ``[-n, n]``.
+
+3.1 Branch metrics
+------------------
+
+A branch whose bit ``x`` has the LLR ``L`` contributes ``L`` when ``x`` is 0 and
+0 when ``x`` is 1. This differs from the symmetric form ``+/-L/2`` by a constant
+in each step, which the max-log recursions ignore.
+
+3.2 Max-star
+------------
+
+For candidates ``x`` and ``y`` (10-bit, modulo 1,024):
+
+1. ``d = (x - y) mod 1024``, read as a 10-bit two's-complement number;
+2. the result is ``x`` if ``d >= 0``, else ``y`` (ties take ``x``);
+3. ``index = min(|d| >> 1, 7)``;
+4. ``max*(x, y) = (selected + table[index]) mod 1024``.
+
+The correction table has eight 4-bit entries, written over the ring
+(section 9). Its default is 3, 2, 2, 1, 1, 1, 0, 0 for indices 0 to 7, which is
+``log(1 + exp(-|d| / 5))`` in channel-LLR units at a typical operating point,
+rounded. The modular compare in step 1 is right while ``|x - y|`` stays below
+512. Section 3.4 bounds it.
+
+3.3 A-posteriori sums
+---------------------
+
+Before the a-posteriori maxima are formed, the forward metrics of a step are
+re-referenced to state 0 (``alpha'(s) = alpha(s) - alpha(0)``, read as a
+10-bit two's-complement number), and so are the backward metrics. The sums are
+formed in 12 bits, which holds them without overflow. A-posteriori maxima use a
+plain maximum, without correction.
+
+3.4 Bound of the modulo compare
+-------------------------------
+
+The compare of 3.2 is right while the difference of its two candidates, which
+is the metric spread plus the branch-metric range plus at most one correction,
+stays below 512. Let ``A`` be the largest a-priori magnitude and ``C`` = 15 the
+largest correction entry.
+
+Inner trellis. With the channel LLR and the a-priori LLR each within +/-127,
+one forward step gives a spread ``|alpha(0) - alpha(1)|`` of at most
+``|La| + |Lc| + C`` = 269, and the candidates into one state differ by the
+spread plus ``|La|``, at most 396. The backward spread is at most
+``|La| + C`` = 142, and its candidates differ by at most 142 + 254 = 396. The
+inner engine therefore takes the full 8-bit a-priori range.
+
+Outer trellis. Every state is reached from every state in exactly two steps, so
+the spread after any step is at most the range of a two-step path metric plus
+two corrections: ``4A + 2C``. A branch metric lies in
+``{0, La1, La2, La1 + La2}``, a range of ``2A``. The candidate difference is
+therefore at most ``6A + 2C``, which stays below 512 for ``A`` up to 80. The
+outer engine clips each a-priori LLR to +/-80 as it reads it. Without the clip,
+saturated inputs (confident zeros, ``A`` = 127) give a spread of 381 and a
+candidate difference of 635, which the 10-bit compare reads with the wrong
+sign. The reference model checks the bound on every compare and stops on a
+violation.
+
+The a-posteriori sums of the outer engine reach ``2 (4A + 2C) + 2A`` = 860 in
+magnitude, within the 12-bit range.
+
+3.5 Extrinsic output
+--------------------
+
+An extrinsic ``e`` (12-bit) is scaled by the scale register ``k`` (sixteenths),
+rounded half away from zero and saturated:
+
+    ``m = (|e| k + 8) >> 4``; ``out = sign(e) min(m, 127)``.
+
+The default ``k`` = 12 scales by 3/4. Both engines use the same scale.
+
+4. Channel LLR and phase hypotheses
+===================================
+
+4.1 Derotation
+--------------
+
+Symbol ``j`` arrives as ``(I, Q)``. It is derotated by ``j mod 4`` quarter
+turns, in 9 bits:
+
+==========  ======  ======
+j mod 4     I'      Q'
+==========  ======  ======
+0           I       Q
+1           Q       -I
+2           -I      -Q
+3           -Q      I
+==========  ======  ======
+
+4.2 Phase hypotheses
+--------------------
+
+A residual carrier phase is covered by four hypotheses ``h`` = 0 to 3 at -33.75,
+-11.25, 11.25 and 33.75 degrees. Each projects the derotated symbol onto its
+phase with 7-bit coefficients (cos 11.25 = 126/128, sin 11.25 = 25/128,
+cos 33.75 = 106/128, sin 33.75 = 71/128):
+
+- ``y0 = (106 I' - 71 Q') >>> 7``
+- ``y1 = (126 I' - 25 Q') >>> 7``
+- ``y2 = (126 I' + 25 Q') >>> 7``
+- ``y3 = (106 I' + 71 Q') >>> 7``
+
+Each ``y`` lies in [-151, 151].
+
+4.3 Weighted max-log channel LLR
+--------------------------------
+
+A segment is 16 consecutive symbols (``j div 16``), 128 in a burst. Each segment
+has four log-weights ``-m[h]`` (``m`` in 0 to 63). The channel LLR of symbol
+``j`` is
+
+    ``Lc = sat(( max_h(y_h - m_h) - max_h(-y_h - m_h) ) >>> 1, 127)``.
+
+4.4 Phase sums and weight refresh
+---------------------------------
+
+While the inner engine decides symbol ``j`` (section 5.4), it accumulates over
+the segment ``SI = sum(+/-I')`` and ``SQ = sum(+/-Q')``, taking the sign ``+``
+where the decision is ``a[j] = 0``. At the end of the segment the four phase
+sums are
+
+- ``S0 = (106 SI - 71 SQ) >>> 10``
+- ``S1 = (126 SI - 25 SQ) >>> 10``
+- ``S2 = (126 SI + 25 SQ) >>> 10``
+- ``S3 = (106 SI + 71 SQ) >>> 10``
+
+each within +/-354. The weights that a segment uses in an inner pass are
+refreshed from the stored weights and sums of the previous inner pass:
+
+    ``e_h = min(max(S) - S_h, 63)``; ``m_h(new) = (m_h(old) + e_h + 1) >> 1``.
+
+On the first iteration of a burst the stored word reads as ``m`` = 0 and ``S`` =
+0, which gives equal weights. After the segment, its word is written back with
+the weights that were used and the new sums.
+
+5. Inner engine
+===============
+
+5.1 Trellis
+-----------
+
+The state is the accumulator output ``a``. Step ``j`` has input ``b = b[j]`` with
+a-priori LLR ``La`` (outer-to-inner extrinsic, 8-bit) and output
+``a = s xor b`` with channel LLR ``Lc``. The branch metric is
+``gamma = (b ? 0 : La) + (a ? 0 : Lc)``.
+
+- Forward: ``alpha_j(s') = max*(alpha_{j-1}(s') + gamma(b=0), alpha_{j-1}(s' xor 1) + gamma(b=1))``,
+  the ``b`` = 0 candidate first.
+- Backward: ``beta_{j-1}(s) = max*(beta_j(s) + gamma(b=0, a=s), beta_j(s xor 1) + gamma(b=1, a=s xor 1))``,
+  the ``b`` = 0 candidate first.
+
+5.2 Extrinsic
+-------------
+
+With re-referenced ``A1 = alpha'_{j-1}(1)`` and ``B1 = beta'_j(1)``:
+
+    ``Le = max(Lc, A1 + B1) - max(B1, A1 + Lc)``
+
+which is the a-posteriori LLR of ``b[j]`` less its a-priori term. It is scaled
+and saturated as in 3.5 and written for coded bit ``pi(j)``.
+
+5.3 Windows and sub-windows
+---------------------------
+
+Window ``t`` holds steps ``512 t`` to ``512 t + 511``. The forward recursion
+runs over the whole window. The window is divided into 32 sub-windows of 16
+steps, each one phase segment. The backward recursion runs over each sub-window
+separately, starting from the metric at the sub-window's end:
+
+- sub-window ``n`` < 31: the backward metric that the same window computed at
+  the start of sub-window ``n + 1`` in the previous iteration (zero on the first
+  iteration of a burst);
+- sub-window 31 of window ``t`` < 3: the backward metric at the start of window
+  ``t + 1``, computed in the same pass;
+- sub-window 31 of window 3: zero (the end state is unknown).
+
+The forward recursion of window 0 starts at zero (the start state is unknown).
+That of window ``t`` > 0 starts from the forward metric at the end of window
+``t - 1`` in the previous iteration, zero on the first.
+
+5.4 Symbol decisions
+--------------------
+
+The decision on ``a[j]`` is 0 when
+``max(La + Lc, A1 + Lc) >= max(A1 + La + B1, B1)``, else 1.
+
+6. Outer engine
+===============
+
+6.1 Trellis
+-----------
+
+Step ``k`` has a-priori LLRs ``La1`` and ``La2`` of ``c[2k]`` and ``c[2k+1]``
+(inner-to-outer extrinsics, clipped to +/-80). The branch from state
+``s = (u1, u2)`` with input ``u`` has ``c1 = u xor u1 xor u2`` and
+``c2 = u xor u2`` and metric ``gamma = (c1 ? 0 : La1) + (c2 ? 0 : La2)``.
+
+- Forward: ``alpha_k(s')`` for ``s' = (u, u1)`` is the max-star of the
+  candidates from ``(u1, 0)`` and ``(u1, 1)``, in that order.
+- Backward: ``beta_{k-1}(s)`` for ``s = (u1, u2)`` is the max-star of the
+  candidates through ``u`` = 0 and ``u`` = 1, in that order.
+
+6.2 Outputs
+-----------
+
+With re-referenced metrics, the four branches with ``c1`` = 0 and the four with
+``c1`` = 1 give
+
+    ``Le1 = max_{c1=0}(alpha' + (c2 ? 0 : La2) + beta') - max_{c1=1}(...)``
+
+and ``Le2`` alike with ``La1``. Both are scaled and saturated as in 3.5. On the
+last pass of a burst, ``u[k]`` is decided 1 when the largest full sum
+``alpha' + gamma + beta'`` over ``u`` = 1 exceeds that over ``u`` = 0.
+
+6.3 Windows and sub-windows
+---------------------------
+
+Window ``t`` holds steps ``256 t`` to ``256 t + 255``, in 16 sub-windows of 16
+steps. The backward start of sub-window ``n`` < 15 is taken from the previous
+iteration as in 5.3. Sub-window 15 of window ``t`` starts from the backward
+metric at the start of window ``(t + 1) mod 4`` in the same pass, so the
+recursion wraps from window 3 to window 0 (tail-biting). The forward recursion
+of window ``t`` starts from the forward metric at the end of window
+``(t - 1) mod 4`` in the previous iteration, zero on the first.
+
+7. Memory organization
+======================
+
+7.1 Extrinsic memories
+----------------------
+
+Coded bit ``i`` (outer order) belongs to window ``i div 512`` at offset
+``o = i mod 512``. It is stored in bank ``o mod 2`` (even or odd), at word
+``o div 2``, in lane (byte) ``i div 512``. Each 32-bit word therefore holds the
+four windows' LLRs of one offset, and all engines of one kind access one word
+address in each cycle.
+
+- The outer engines at local step ``k'`` read (or write) both banks at word
+  ``k'``.
+- The inner engine of window ``t`` at local step ``j'`` accesses bank
+  ``j' mod 2`` at word ``(pi(j') mod 512) >> 1``, lane
+  ``(pi(j') div 512 + 3 t) mod 4``.
+
+The second rule holds because ``pi(j + 512 t) = pi(j) + 31 * 512 t`` modulo
+2,048, so the offset is the same for every window and the lanes form a
+rotation. ``pi(j)`` has the parity of ``j``. Only ``j'^2 mod 32`` enters
+``pi(j') mod 2048``, so the address generator computes the address directly
+from ``j'``.
+
+7.2 Channel buffer
+------------------
+
+Two 256x128 macros hold one burst each, eight symbols a word, symbol ``j`` in
+word ``j div 8``, bits ``16 (j mod 8) + 15`` to ``16 (j mod 8)``, I in the low
+byte. The loader fills one while the other is decoded.
+
+7.3 Phase memory
+----------------
+
+The 128x64 phase memory holds one word per segment:
+
+==========  ==========================
+Bits        Field
+==========  ==========================
+5:0         ``m0``
+11:6        ``m1``
+17:12       ``m2``
+23:18       ``m3``
+33:24       ``S0``
+43:34       ``S1``
+53:44       ``S2``
+63:54       ``S3``
+==========  ==========================
+
+On the first iteration of a burst every read of the outer-to-inner memory gives
+zero and every read of the phase memory gives an all-zero word, through a
+multiplexer after the macro output register, so no state of an earlier burst
+and no unwritten word after reset reaches a burst.
+
+8. Schedule and throughput
+==========================
+
+8.1 Passes
+----------
+
+An iteration is an inner pass over 512 steps and then an outer pass over 256
+steps, all windows in lock-step. In a pass the forward recursion runs over
+sub-window ``n`` while the backward recursion runs over sub-window ``n - 1`` in
+reverse, so a pass over ``M`` steps takes ``M + 16 + P`` cycles, where ``P`` is
+the depth from the memory read to the memory write. The engines never stall
+inside a pass. Between passes the last write of one pass lands before the first
+read of the next.
+
+8.2 Bursts
+----------
+
+A burst takes ``8 (512 + 256) + 16 (16 + P) + S`` cycles, where ``S`` is the
+start-up of a burst. The limit is 7,000 cycles, which holds for ``P`` up to 24
+and ``S`` up to 200. The loader fills the idle channel half while the other is
+decoded, and the decision buffer drains while the next burst decodes. The
+sequencer waits only at a burst start (no burst loaded) and at the start of the
+last outer pass (decisions of the previous burst not yet drained). The
+configuration in force is taken at each burst start and held for the whole
+burst.
+
+9. Configuration and status
+===========================
+
+The correction table, the extrinsic scale and the status counters are reached
+over the register ring (the integration notes of this design give the ring
+protocol and the register map). Ring writes go to shadow registers. A commit
+write copies the shadow set into the committed set and offers it to the core,
+which takes it at the next burst start. The committed set is frozen from the
+commit until the core has acknowledged its copy, so every burst decodes with one
+whole set. A commit that arrives while an offer is outstanding is ignored and
+flagged in the status register.
+
+10. Clocks, resets and modes
+============================
+
+10.1 Clocks
+-----------
+
+``clk`` runs at 800 MHz and clocks everything but the ring node, which runs on
+``ring_clk`` (50 MHz, asynchronous). Each inner and each outer engine has its
+own clock gate, opened by the sequencer a few cycles before the engine's pass
+and closed after it, so the engines are gated between bursts and during the
+other kind's passes. The gates' test enable is ``scan_en``.
+
+10.2 Resets
+-----------
+
+Both resets are active low and act synchronously, because the kit's scan
+flip-flops have no reset pin.
+
+``rst_n`` is asynchronous to everything. A two-stage synchronizer turns it into
+the core reset, which reaches the registers through at most two further
+register stages. While the core is in reset every engine clock gate is held
+open, so every register sees the reset, ``s_axis_tready`` and ``m_axis_tvalid``
+are low, the decision buffer is empty, both channel halves are free, the
+status counters are zero, the active configuration is the default set, and the
+configuration-loaded flag is clear. A core reset alone leaves the ring node as
+it is. The ring node sees the cleared loaded flag and offers its committed set
+again, so every burst loaded after the reset decodes with the committed set.
+The minimum assertion of ``rst_n`` is 8 ``clk`` cycles: two for the
+synchronizer, two for the reset distribution and four of margin for the
+engines' input registers, which the reset clears.
+
+``ring_rst_n`` is launched on ``ring_clk`` by the ring master and timed like
+the ring inputs, with no synchronizer, so the node takes a beat in the first
+``ring_clk`` cycle after its release. While it is low the node ignores
+``ring_in_valid`` and holds ``ring_out_valid`` low. A ring reset alone returns
+the shadow and committed sets to the defaults and then offers the default set to
+the core, which takes it at its next burst start. The committed set changes
+only in the third cycle of the reset, after the core's view of an outstanding
+offer has cleared, so a copy in flight never sees a mixed set. The minimum
+assertion of ``ring_rst_n`` is therefore 3 ``ring_clk`` cycles.
+
+10.3 Modes
+----------
+
+=======  ==========================================================
+Mode     Use
+=======  ==========================================================
+func     functional operation, ``scan_en`` = 0
+shift    scan shift, both clocks at 100 MHz from the tester, ``scan_en`` = 1
+=======  ==========================================================
+
+Full scan has six chains of balanced length, stitched by placement. A chain
+that passes from one clock domain to the other does so through a lockup latch.

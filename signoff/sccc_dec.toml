@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# sccc_dec.toml: sign-off configuration of the frozen decoder
+# ----------------------------------------------------------------------------
+
+include = "signoff/sccc_dec.limits.toml"
+design  = "design.json"
+patience = 3
+
+# Layout views
+[files]
+synth = "build/flow/results/asap7/sccc_dec/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/sccc_dec/base/6_final.def"
+gds   = "build/flow/results/asap7/sccc_dec/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sccc_dec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sccc_dec_shift.sdc"]
+
+# Memories: the kit's macros with the project's own models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
