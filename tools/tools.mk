@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# tools.mk: commands of synthesis, layout and simulation tools
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Called with the output folder and the source files.
+SYNTH_RUN       = gatesyn tools/synth.tcl
+SYNTH_ENV       = TMPDIR=/tmp
+
+# ============================================================================
+# Place and route
+# ============================================================================
+# The layout flow takes OpenROAD's command line and Tcl.
+PNR_EXE         = /usr/local/bin/laypnr
+PNR_RUN         = $(PNR_EXE) -no_init -exit
