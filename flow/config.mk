@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# config.mk: layout flow settings for sccc_dec on ASAP7
+# ----------------------------------------------------------------------------
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ============================================================================
+# Design and libraries
+# ============================================================================
+export DESIGN_NAME      = sccc_dec
+export DESIGN_NICKNAME  = sccc_dec
+export PLATFORM         = asap7
+
+export VERILOG_FILES    = $(SYNTH_NETLIST_FILES)
+export SDC_FILE         = $(PROJECT_DIR)/constraints/sccc_dec_func.sdc
+
+# Scan enable stays free in the flow, so that shift paths get hold repair.
+export SCAN_EN_FREE     = 1
+
+# LVT gives the flops and clock buffers.
+export ASAP7_USE_VT     = LVT RVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+SRAM_NAMES              = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Rows stop 1.08 um (20 sites, 4 rows) short of every macro.
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M5 M7
+
+export PLACE_DENSITY       = 0.62
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+export HOLD_SLACK_MARGIN   = 20
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
