@@ -1,0 +1,221 @@
+// ----------------------------------------------------------------------------
+// sccc_phase_update.sv: segment weight refresh and phase memory port
+// ----------------------------------------------------------------------------
+
+module sccc_phase_update
+  import sccc_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            core_rst,
+
+  // Schedule from the sequencer
+  input  logic                            preload,
+  input  logic                            preload_first,
+  input  logic                            step_valid,
+  input  logic                            step_outer,
+  input  logic [8:0]                      step,
+
+  // Phase memory
+  output logic                            read,
+  output logic                            write,
+  output logic [6:0]                      address,
+  output logic [PHASE_WIDTH-1:0]          write_data,
+  input  logic [PHASE_WIDTH-1:0]          read_data,
+
+  // Words written back by the inner engines, window t in bits 64t+63:64t
+  input  logic                            phase_valid,
+  input  logic [4:0]                      phase_segment,
+  input  logic [WINDOWS*PHASE_WIDTH-1:0]  phase_words,
+
+  // Refreshed weights, window t in bits 24t+23:24t
+  output logic [WINDOWS*4*WEIGHT_BITS-1:0] weights
+);
+
+  localparam int WINDOW_BITS  = $clog2(WINDOWS);
+  localparam int READ_DELAY   = 3;
+  localparam int WEIGHTS_BITS = 4 * WEIGHT_BITS;
+
+  logic rst;
+
+  // Local reset
+  always_ff @(posedge clk) begin
+    rst <= core_rst;
+  end
+
+  // ==========================================================================
+  // Read schedule
+  // ==========================================================================
+
+  // Preload: segment 0 of every window, ahead of the pass. The first
+  // iteration of a burst is taken here and holds for the whole pass.
+  logic                   preload_active;
+  logic [WINDOW_BITS-1:0] preload_window;
+  logic                   mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      preload_active <= 1'b0;
+      preload_window <= '0;
+      mask           <= 1'b1;
+    end else if (preload) begin
+      preload_active <= 1'b1;
+      preload_window <= '0;
+      mask           <= preload_first;
+    end else if (preload_active) begin
+      preload_active <= preload_window != WINDOW_BITS'(WINDOWS - 1);
+      preload_window <= preload_window + 1'b1;
+    end
+  end
+
+  // In the pass: step j' = 16 s + 8 + t reads segment s + 1 of window t
+  logic [3:0]             slot;
+  logic                   run_request;
+  logic [4:0]             run_segment;
+
+  assign slot        = step[3:0] - 4'd8;
+  assign run_request = step_valid && !step_outer && slot < 4'(WINDOWS) && step[8:4] != 5'd31;
+  assign run_segment = step[8:4] + 1'b1;
+
+  logic                   read_request;
+  logic [WINDOW_BITS-1:0] read_window;
+  logic [4:0]             read_segment;
+
+  assign read_request = preload_active || run_request;
+  assign read_window  = preload_active ? preload_window : slot[WINDOW_BITS-1:0];
+  assign read_segment = preload_active ? 5'd0 : run_segment;
+
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
+
+  // The engines deliver a word each in one cycle, once a segment. They are
+  // written in the cycles that the reads leave free, at most eight cycles.
+  logic [WINDOWS-1:0]                  pending;
+  logic [4:0]                          pending_segment;
+  logic [WINDOWS-1:0][PHASE_WIDTH-1:0] pending_words;
+  logic                                write_request;
+  logic [WINDOW_BITS-1:0]              write_window;
+
+  always_comb begin
+    write_window = '0;
+    for (int t = WINDOWS - 1; t >= 0; t--) begin
+      if (pending[t]) begin
+        write_window = WINDOW_BITS'(t);
+      end
+    end
+  end
+
+  assign write_request = pending != '0 && !read_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else if (phase_valid) begin
+      pending <= '1;
+    end else if (write_request) begin
+      pending[write_window] <= 1'b0;
+    end
+    if (phase_valid) begin
+      pending_segment <= phase_segment;
+      pending_words   <= phase_words;
+    end
+  end
+
+  // Memory port
+  assign read       = read_request;
+  assign write      = write_request;
+  assign address    = read_request ? {read_window, read_segment} : {write_window, pending_segment};
+  assign write_data = pending_words[write_window];
+
+  // ==========================================================================
+  // Weight refresh
+  // ==========================================================================
+
+  // Request tags until the data returns
+  logic [READ_DELAY-1:0]                  tag_valid;
+  logic [READ_DELAY-1:0][WINDOW_BITS-1:0] tag_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[READ_DELAY-2:0], read_request};
+    end
+    tag_window <= {tag_window[READ_DELAY-2:0], read_window};
+  end
+
+  // Stage 1: fields, masked on the first iteration, and pairwise maxima
+  logic [PHASE_WIDTH-1:0]                  word;
+  logic                                    fields_valid;
+  logic [WINDOW_BITS-1:0]                  fields_window;
+  logic [3:0][WEIGHT_BITS-1:0]             fields_weights;
+  logic [3:0][PHASE_SUM_BITS-1:0]          fields_sums;
+  logic [1:0][PHASE_SUM_BITS-1:0]          pair_maximum;
+
+  assign word = mask ? '0 : read_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fields_valid <= 1'b0;
+    end else begin
+      fields_valid <= tag_valid[READ_DELAY-1];
+    end
+    fields_window <= tag_window[READ_DELAY-1];
+    for (int h = 0; h < 4; h++) begin
+      fields_weights[h] <= word[h*WEIGHT_BITS +: WEIGHT_BITS];
+      fields_sums[h]    <= word[24 + h*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      if ($signed(word[24 + 2*pair*PHASE_SUM_BITS +: PHASE_SUM_BITS])
+          >= $signed(word[24 + (2*pair+1)*PHASE_SUM_BITS +: PHASE_SUM_BITS])) begin
+        pair_maximum[pair] <= word[24 + 2*pair*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+      end else begin
+        pair_maximum[pair] <= word[24 + (2*pair+1)*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+      end
+    end
+  end
+
+  // Stage 2: excess of the best sum over each, limited to 63
+  logic                                    excess_valid;
+  logic [WINDOW_BITS-1:0]                  excess_window;
+  logic [3:0][WEIGHT_BITS-1:0]             excess_weights;
+  logic [3:0][WEIGHT_BITS-1:0]             excess;
+  logic [PHASE_SUM_BITS-1:0]               best;
+
+  assign best = $signed(pair_maximum[0]) >= $signed(pair_maximum[1]) ? pair_maximum[0] : pair_maximum[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      excess_valid <= 1'b0;
+    end else begin
+      excess_valid <= fields_valid;
+    end
+    excess_window  <= fields_window;
+    excess_weights <= fields_weights;
+    for (int h = 0; h < 4; h++) begin
+      logic [PHASE_SUM_BITS:0] difference;
+      difference = {best[PHASE_SUM_BITS-1], best} - {fields_sums[h][PHASE_SUM_BITS-1], fields_sums[h]};
+      excess[h] <= difference > 11'd63 ? 6'd63 : difference[WEIGHT_BITS-1:0];
+    end
+  end
+
+  // Stage 3: new weight = (old + excess + 1) / 2, to the window's register
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < WINDOWS; t++) begin
+      if (excess_valid && excess_window == WINDOW_BITS'(t)) begin
+        for (int h = 0; h < 4; h++) begin
+          weights[t*WEIGHTS_BITS + h*WEIGHT_BITS +: WEIGHT_BITS]
+            <= WEIGHT_BITS'(({1'b0, excess_weights[h]} + {1'b0, excess[h]} + 7'd1) >> 1);
+        end
+      end
+    end
+  end
+
+  // Write-back is done long before the next batch
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(phase_valid && pending != '0));
+    end
+  end
+
+endmodule
