@@ -448,17 +448,16 @@ module sccc_dec
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_tile
 
-    // Control and configuration, registered in the tile so that no net
-    // from the column reaches the far tiles in one cycle
-    logic                   tile_rst;
-    logic                   inner_enable;
-    logic                   outer_enable;
-    logic                   inner_start;
-    logic                   outer_start;
-    logic                   first;
-    logic                   last;
-    logic [8*CORR_BITS-1:0] corr_table;
-    logic [SCALE_BITS-1:0]  ext_scale;
+    // Control from the sequencer, registered in the tile so that no net
+    // from the column reaches the far tiles in one cycle. The engines copy
+    // the configuration at pass start, which it precedes by many cycles.
+    logic tile_rst;
+    logic inner_enable;
+    logic outer_enable;
+    logic inner_start;
+    logic outer_start;
+    logic first;
+    logic last;
 
     always_ff @(posedge clk) begin
       tile_rst <= core_rst;
@@ -473,10 +472,8 @@ module sccc_dec
         inner_start  <= inner_pass_start;
         outer_start  <= outer_pass_start;
       end
-      first      <= first_iteration;
-      last       <= last_pass;
-      corr_table <= active_table;
-      ext_scale  <= active_scale;
+      first <= first_iteration;
+      last  <= last_pass;
     end
 
     // Window boundary exchange. The inner engines take the backward start of
@@ -527,8 +524,8 @@ module sccc_dec
       .core_rst        (core_rst),
       .scan_en         (scan_en),
       .clock_enable    (inner_enable),
-      .corr_table      (corr_table),
-      .ext_scale       (ext_scale),
+      .corr_table      (active_table),
+      .ext_scale       (active_scale),
       .pass_start      (inner_start),
       .first_iteration (first),
       .in_valid        (inner_in_valid),
@@ -557,8 +554,8 @@ module sccc_dec
       .core_rst        (core_rst),
       .scan_en         (scan_en),
       .clock_enable    (outer_enable),
-      .corr_table      (corr_table),
-      .ext_scale       (ext_scale),
+      .corr_table      (active_table),
+      .ext_scale       (active_scale),
       .pass_start      (outer_start),
       .first_iteration (first),
       .last_pass       (last),

@@ -39,14 +39,14 @@ module sccc_permute
   // Inner-to-outer banks, index 0 even, 1 odd
   output logic [1:0]                   i2o_read,
   output logic [1:0]                   i2o_write,
-  output logic [1:0][7:0]              i2o_address,
+  output logic [1:0][$clog2(EXTRINSIC_WORDS)-1:0] i2o_address,
   output logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_write_data,
   input  logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_read_data,
 
   // Outer-to-inner banks
   output logic [1:0]                   o2i_read,
   output logic [1:0]                   o2i_write,
-  output logic [1:0][7:0]              o2i_address,
+  output logic [1:0][$clog2(EXTRINSIC_WORDS)-1:0] o2i_address,
   output logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_write_data,
   input  logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_read_data
 );

@@ -18,7 +18,7 @@ module sccc_phase_update
   // Phase memory
   output logic                            read,
   output logic                            write,
-  output logic [6:0]                      address,
+  output logic [$clog2(PHASE_WORDS)-1:0]  address,
   output logic [PHASE_WIDTH-1:0]          write_data,
   input  logic [PHASE_WIDTH-1:0]          read_data,
 

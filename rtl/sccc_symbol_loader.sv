@@ -17,7 +17,7 @@ module sccc_symbol_loader
 
   // Channel buffer writes
   output logic [1:0]                    write,
-  output logic [7:0]                    write_address,
+  output logic [$clog2(CHANNEL_WORDS)-1:0] write_address,
   output logic [CHANNEL_WIDTH-1:0]      write_data,
 
   // Half ownership
