@@ -1,0 +1,2 @@
+rtl/sccc_pkg.sv
+rtl/sccc_acs.sv
