@@ -578,9 +578,20 @@ module sccc_dec
 
   end
 
-  // Lock-step check of the engines that window 0 stands for
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Checked only once rst_n has been released and has passed the
+  // synchronizer, because a random start state is meaningless before that.
   always_ff @(posedge clk) begin
-    if (!core_rst) begin
+    if (rst_n && !core_rst) begin
+      assert ((loader_write & fetch_read) == 2'b00);
+      assert ((i2o_read & i2o_write) == 2'b00);
+      assert ((o2i_read & o2i_write) == 2'b00);
+      assert (!(phase_read && phase_write));
+      assert (!(burst_done && decision_busy));
+      assert (!(inner_out_valid && outer_out_valid));
       for (int t = 1; t < WINDOWS; t++) begin
         assert (tile_inner_out_valid[t] == inner_out_valid);
         assert (tile_inner_phase_valid[t] == phase_valid);

@@ -120,11 +120,4 @@ module sccc_decision_out
     end
   end
 
-  // A burst ends only after the previous one has drained
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(burst_done && busy));
-    end
-  end
-
 endmodule

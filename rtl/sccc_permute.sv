@@ -205,13 +205,4 @@ module sccc_permute
     o2i_write_data[1] = write_second;
   end
 
-  // Passes never overlap, so a bank is never read and written in one cycle
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((i2o_read & i2o_write) == 2'b00);
-      assert ((o2i_read & o2i_write) == 2'b00);
-      assert (!(inner_valid_in && outer_valid_in));
-    end
-  end
-
 endmodule

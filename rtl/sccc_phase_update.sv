@@ -211,11 +211,4 @@ module sccc_phase_update
     end
   end
 
-  // Write-back is done long before the next batch
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(phase_valid && pending != '0));
-    end
-  end
-
 endmodule
