@@ -133,20 +133,11 @@ module sccc_permute
   // ==========================================================================
 
   // Input registers, aligned with the write address
-  logic                       inner_valid_in;
-  logic                       outer_valid_in;
   logic [EXTRINSIC_WIDTH-1:0] inner_extrinsic_in;
   logic [EXTRINSIC_WIDTH-1:0] outer_even_in;
   logic [EXTRINSIC_WIDTH-1:0] outer_odd_in;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      inner_valid_in <= 1'b0;
-      outer_valid_in <= 1'b0;
-    end else begin
-      inner_valid_in <= inner_out_valid;
-      outer_valid_in <= outer_out_valid;
-    end
     if (inner_out_valid) begin
       inner_extrinsic_in <= inner_extrinsic;
     end
