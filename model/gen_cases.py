@@ -27,9 +27,9 @@ ALTERNATE_TABLE = (4, 3, 3, 2, 2, 1, 1, 0)
 # ----------------------------------------------------------------------------
 
 
-def burst(tag, seed, ebn0, phase_start=0.0, phase_end=None, amplitude=AMPLITUDE,
-          info=None, table=model.DEFAULT_TABLE, scale=model.DEFAULT_SCALE,
-          note=''):
+def burst(tag, seed, ebn0, phase_start=0.0, phase_end=None,
+          amplitude=AMPLITUDE, info=None, table=model.DEFAULT_TABLE,
+          scale=model.DEFAULT_SCALE, note=''):
     if phase_end is None:
         phase_end = phase_start
     return {'tag': tag, 'seed': seed, 'ebn0': ebn0, 'amplitude': amplitude,
@@ -231,9 +231,9 @@ def readme_text(cases, extras):
     out.append('')
 
     out += ['3. Cases', '--------', '']
-    out.append(paragraph('The bursts of every case are listed below with their '
-                         'bit errors against the transmitted information '
-                         'after eight iterations.'))
+    out.append(paragraph('The bursts of every case are listed below with '
+                         'their bit errors against the transmitted '
+                         'information after eight iterations.'))
     out.append('')
     rows = []
     for name, description, results in cases:
@@ -268,8 +268,7 @@ def readme_text(cases, extras):
         'outer a-priori clip switched off (no clip), where the model '
         'records instead of stopping, and with the clip off and an exact '
         'compare of unlimited width (exact). Without the clip the 10-bit '
-        'compare takes wrong selects from the first outer pass on and the '
-        'decisions fail.'))
+        'compare takes wrong selects and the decisions fail.'))
     out.append('')
     rows = []
     for index, (clipped, unclipped, errors, exact) in \
@@ -291,6 +290,23 @@ def readme_text(cases, extras):
                          'without the clip is a %s.' % first))
     out.append('')
 
+    out.append(paragraph(
+        'Over all bursts of all cases, as decoded, the largest figures of '
+        'each engine stay within the bounds that the specification derives '
+        '(section 3.4).'))
+    out.append('')
+    rows = []
+    bounds = {'inner': (396, 269), 'outer': (510, 350)}
+    for engine in ('inner', 'outer'):
+        candidate = max(result['monitor'].by_engine[engine][0]
+                        for _, _, results in cases for result in results)
+        spread = max(result['monitor'].by_engine[engine][1]
+                     for _, _, results in cases for result in results)
+        rows.append([engine, candidate, bounds[engine][0], spread,
+                     bounds[engine][1]])
+    out.append(table_text(['Engine', 'Candidate', 'Bound', 'Spread',
+                           'Bound'], rows))
+    out.append('')
     out += ['5. Sensitivity', '--------------', '']
     out.append(paragraph(
         'A ``config`` burst decoded with the wrong set gives different '

@@ -201,6 +201,7 @@ class BoundMonitor:
         self.compares = 0
         self.violations = 0
         self.first_violation = None
+        self.by_engine = {}
         self.where = ''
 
     def violation(self, text):
@@ -211,11 +212,16 @@ class BoundMonitor:
         if self.stop:
             raise BoundError(text)
 
+    def engine_figures(self):
+        return self.by_engine.setdefault(self.where.split(' ')[0], [0, 0])
+
     def candidate(self, difference):
         self.compares += 1
         magnitude = abs(difference)
         if magnitude > self.worst_candidate:
             self.worst_candidate = magnitude
+        figures = self.engine_figures()
+        figures[0] = max(figures[0], magnitude)
         if magnitude >= COMPARE_BOUND:
             self.violation('candidate difference %d' % difference)
 
@@ -223,6 +229,8 @@ class BoundMonitor:
         magnitude = abs(difference)
         if magnitude > self.worst_spread:
             self.worst_spread = magnitude
+        figures = self.engine_figures()
+        figures[1] = max(figures[1], magnitude)
         if magnitude >= COMPARE_BOUND:
             self.violation('metric spread %d' % difference)
 
@@ -616,7 +624,7 @@ def inner_pass(samples, state, iteration, config, monitor, capture):
     # Window-start backward metrics, needed by the window before
     starts = []
     for t in range(WINDOWS):
-        monitor.where = 'inner window %d start' % t
+        monitor.where = 'inner window %d sub-window 0 backward' % t
         starts.append(inner_start_beta(inputs[t]['samples'],
                                        inputs[t]['apriori'],
                                        inputs[t]['weights'],
@@ -668,7 +676,7 @@ def outer_pass(state, iteration, config, monitor, capture):
     # Window-start backward metrics, wrapping from window 3 to window 0
     starts = []
     for t in range(WINDOWS):
-        monitor.where = 'outer window %d start' % t
+        monitor.where = 'outer window %d sub-window 0 backward' % t
         starts.append(outer_start_beta(inputs[t], state['outer_stored'][t],
                                        config, monitor))
 
@@ -716,7 +724,7 @@ def new_burst_state():
 
 
 def run_burst(samples, config=None, monitor=None, capture=None,
-              iterations=ITERATIONS):
+              iterations=ITERATIONS, observer=None):
     """Runs the passes of one burst of 2,048 (I, Q) samples; returns the
     state after the last outer pass."""
     if config is None:
@@ -727,7 +735,11 @@ def run_burst(samples, config=None, monitor=None, capture=None,
     for iteration in range(1, iterations + 1):
         monitor.iteration = iteration
         inner_pass(samples, state, iteration, config, monitor, capture)
+        if observer is not None:
+            observer(iteration, 'inner', state)
         outer_pass(state, iteration, config, monitor, capture)
+        if observer is not None:
+            observer(iteration, 'outer', state)
     return state
 
 
@@ -847,6 +859,44 @@ def write_trace(trace, prefix):
 
 
 # ----------------------------------------------------------------------------
+# Memory images
+# ----------------------------------------------------------------------------
+
+def extrinsic_banks(llrs):
+    """Coded-bit LLRs to the even and odd bank images, lane t = window t."""
+    banks = ([], [])
+    for bank in range(2):
+        for word in range(INNER_STEPS // 2):
+            value = 0
+            for t in range(WINDOWS):
+                llr = llrs[INNER_STEPS * t + 2 * word + bank]
+                value |= (llr & 0xFF) << (8 * t)
+            banks[bank].append(value)
+    return banks
+
+
+def write_memory_images(state, kind, prefix):
+    if kind == 'inner':
+        images = {'phase': (state['phase'], 16)}
+        even, odd = extrinsic_banks(state['i2o'])
+        images['i2o_even'] = (even, 8)
+        images['i2o_odd'] = (odd, 8)
+    else:
+        even, odd = extrinsic_banks(state['o2i'])
+        images = {'o2i_even': (even, 8), 'o2i_odd': (odd, 8)}
+    directory = os.path.dirname(prefix)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    names = []
+    for name, (words, digits) in sorted(images.items()):
+        path = '%s_%s.hex' % (prefix, name)
+        with open(path, 'w') as handle:
+            handle.write(hex_lines(words, digits))
+        names.append(path)
+    return names
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -862,7 +912,8 @@ def read_case(stem):
     bursts = []
     for b, line in enumerate(lines):
         tag, table, scale = unpack_burst_line(line)
-        samples = unpack_symbols(beats[SYMBOL_BEATS * b:SYMBOL_BEATS * (b + 1)])
+        first = SYMBOL_BEATS * b
+        samples = unpack_symbols(beats[first:first + SYMBOL_BEATS])
         expected = decisions[DECISION_BEATS * b:DECISION_BEATS * (b + 1)]
         bursts.append({'tag': tag, 'table': table, 'scale': scale,
                        'samples': samples, 'decisions': expected})
@@ -904,6 +955,21 @@ def command_trace(args):
     return 0
 
 
+def command_memory(args):
+    burst = read_case(args.case)[args.burst]
+    config = Config(burst['table'], burst['scale'])
+    stem = os.path.join(args.out, '%s_b%d' % (os.path.basename(args.case),
+                                              args.burst))
+
+    def observer(iteration, kind, state):
+        prefix = '%s_i%d_%s' % (stem, iteration, kind)
+        for path in write_memory_images(state, kind, prefix):
+            print(path)
+
+    run_burst(burst['samples'], config, observer=observer)
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description='sccc_dec reference model')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -924,6 +990,12 @@ def main(argv=None):
                        choices=range(WINDOWS))
     trace.add_argument('--out', default='build/model/trace')
     trace.set_defaults(run=command_trace)
+
+    memory = commands.add_parser('memory', help='dump memory images')
+    memory.add_argument('case', help='case stem, e.g. tests/cases/basic')
+    memory.add_argument('--burst', type=int, default=0)
+    memory.add_argument('--out', default='build/model/memory')
+    memory.set_defaults(run=command_memory)
 
     args = parser.parse_args(argv)
     return args.run(args)

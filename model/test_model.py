@@ -29,7 +29,27 @@ class Arithmetic(unittest.TestCase):
             for t in range(model.WINDOWS):
                 moved = addresses[j + model.INNER_STEPS * t]
                 self.assertEqual(moved % 512, addresses[j] % 512)
-                self.assertEqual(moved // 512, (addresses[j] // 512 + 3 * t) % 4)
+                self.assertEqual(moved // 512,
+                                 (addresses[j] // 512 + 3 * t) % 4)
+
+    def test_memory_layout(self):
+        llrs = [(7 * i) % 255 - 127 for i in range(model.CODED_BITS)]
+        banks = model.extrinsic_banks(llrs)
+
+        def lane(bank, word, t):
+            return model.to_signed(banks[bank][word] >> (8 * t), 8)
+
+        for t in range(model.WINDOWS):
+            for j in range(model.INNER_STEPS):
+                address = model.interleave_address(j)
+                word = (address % 512) >> 1
+                rotated = (address // 512 + 3 * t) % 4
+                coded = model.interleave_address(model.INNER_STEPS * t + j)
+                self.assertEqual(lane(j % 2, word, rotated), llrs[coded])
+            for k in range(model.OUTER_STEPS):
+                step = model.OUTER_STEPS * t + k
+                self.assertEqual(lane(0, k, t), llrs[2 * step])
+                self.assertEqual(lane(1, k, t), llrs[2 * step + 1])
 
     def test_max_star(self):
         monitor = model.BoundMonitor()
