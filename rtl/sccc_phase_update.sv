@@ -175,31 +175,51 @@ module sccc_phase_update
     end
   end
 
-  // Stage 2: excess of the best sum over each, limited to 63
+  // Stage 2: best sum
+  logic                                    best_valid;
+  logic [WINDOW_BITS-1:0]                  best_window;
+  logic [3:0][WEIGHT_BITS-1:0]             best_weights;
+  logic [3:0][PHASE_SUM_BITS-1:0]          best_sums;
+  logic [PHASE_SUM_BITS-1:0]               best;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_valid <= 1'b0;
+    end else begin
+      best_valid <= fields_valid;
+    end
+    best_window  <= fields_window;
+    best_weights <= fields_weights;
+    best_sums    <= fields_sums;
+    if ($signed(pair_maximum[0]) >= $signed(pair_maximum[1])) begin
+      best <= pair_maximum[0];
+    end else begin
+      best <= pair_maximum[1];
+    end
+  end
+
+  // Stage 3: excess of the best sum over each, limited to 63
   logic                                    excess_valid;
   logic [WINDOW_BITS-1:0]                  excess_window;
   logic [3:0][WEIGHT_BITS-1:0]             excess_weights;
   logic [3:0][WEIGHT_BITS-1:0]             excess;
-  logic [PHASE_SUM_BITS-1:0]               best;
-
-  assign best = $signed(pair_maximum[0]) >= $signed(pair_maximum[1]) ? pair_maximum[0] : pair_maximum[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       excess_valid <= 1'b0;
     end else begin
-      excess_valid <= fields_valid;
+      excess_valid <= best_valid;
     end
-    excess_window  <= fields_window;
-    excess_weights <= fields_weights;
+    excess_window  <= best_window;
+    excess_weights <= best_weights;
     for (int h = 0; h < 4; h++) begin
       logic [PHASE_SUM_BITS:0] difference;
-      difference = {best[PHASE_SUM_BITS-1], best} - {fields_sums[h][PHASE_SUM_BITS-1], fields_sums[h]};
+      difference = {best[PHASE_SUM_BITS-1], best} - {best_sums[h][PHASE_SUM_BITS-1], best_sums[h]};
       excess[h] <= difference > 11'd63 ? 6'd63 : difference[WEIGHT_BITS-1:0];
     end
   end
 
-  // Stage 3: new weight = (old + excess + 1) / 2, to the window's register
+  // Stage 4: new weight = (old + excess + 1) / 2, to the window's register
   always_ff @(posedge clk) begin
     for (int t = 0; t < WINDOWS; t++) begin
       if (excess_valid && excess_window == WINDOW_BITS'(t)) begin

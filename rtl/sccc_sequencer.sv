@@ -40,7 +40,7 @@ module sccc_sequencer
   input  logic                      outer_pass_done
 );
 
-  // Cycles from burst_start to the first step: the preloads need five, the
+  // Cycles from burst_start to the first step: the preloads need six, the
   // configuration two and the engine clock gates three.
   localparam int LEAD_CYCLES = 8;
 
