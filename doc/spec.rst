@@ -149,7 +149,8 @@ magnitude, within the 12-bit range.
 3.5 Extrinsic output
 --------------------
 
-An extrinsic ``e`` (12-bit) is scaled by the scale register ``k`` (sixteenths),
+An extrinsic ``e`` is the difference of two 12-bit maxima. The bounds of 3.4
+keep it within 12 bits. It is scaled by the scale register ``k`` (sixteenths),
 rounded half away from zero and saturated:
 
     ``m = (|e| k + 8) >> 4``; ``out = sign(e) min(m, 127)``.
@@ -187,7 +188,7 @@ cos 33.75 = 106/128, sin 33.75 = 71/128):
 - ``y2 = (126 I' + 25 Q') >>> 7``
 - ``y3 = (106 I' + 71 Q') >>> 7``
 
-Each ``y`` lies in [-151, 151].
+Each ``y`` lies in [-177, 177] and fits 9 bits.
 
 4.3 Weighted max-log channel LLR
 --------------------------------
