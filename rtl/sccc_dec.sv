@@ -209,16 +209,16 @@ module sccc_dec
   // Symbols and segment weights
   // ==========================================================================
 
-  logic [WINDOWS*16-1:0]            symbols;
-  logic                             phase_read;
-  logic                             phase_write;
-  logic [6:0]                       phase_address;
-  logic [PHASE_WIDTH-1:0]           phase_write_data;
-  logic [PHASE_WIDTH-1:0]           phase_read_data;
-  logic                             phase_valid;
-  logic [4:0]                       phase_segment;
-  logic [WINDOWS*PHASE_WIDTH-1:0]   phase_words;
-  logic [WINDOWS*WEIGHTS_BITS-1:0]  weights;
+  logic [WINDOWS*16-1:0]           symbols;
+  logic                            phase_read;
+  logic                            phase_write;
+  logic [6:0]                      phase_address;
+  logic [PHASE_WIDTH-1:0]          phase_write_data;
+  logic [PHASE_WIDTH-1:0]          phase_read_data;
+  logic                            phase_valid;
+  logic [4:0]                      phase_segment;
+  logic [WINDOWS*PHASE_WIDTH-1:0]  phase_words;
+  logic [WINDOWS*WEIGHTS_BITS-1:0] weights;
 
   sccc_symbol_fetch u_fetch (
     .clk          (clk),
@@ -266,37 +266,37 @@ module sccc_dec
   // Extrinsic memories
   // ==========================================================================
 
-  logic                               read_address_valid;
-  logic                               read_address_outer;
-  logic                               read_bank;
-  logic [7:0]                         read_word;
-  logic [1:0]                         read_rotation;
-  logic                               write_address_valid;
-  logic                               write_address_outer;
-  logic                               write_bank;
-  logic [7:0]                         write_word;
-  logic [1:0]                         write_rotation;
-  logic                               inner_out_valid;
-  logic [8:0]                         inner_out_step;
-  logic                               outer_out_valid;
-  logic [7:0]                         outer_out_step;
-  logic                               inner_in_valid;
-  logic                               outer_in_valid;
-  logic [EXTRINSIC_WIDTH-1:0]         apriori_first;
-  logic [EXTRINSIC_WIDTH-1:0]         apriori_second;
-  logic [EXTRINSIC_WIDTH-1:0]         inner_extrinsic;
-  logic [EXTRINSIC_WIDTH-1:0]         outer_extrinsic_even;
-  logic [EXTRINSIC_WIDTH-1:0]         outer_extrinsic_odd;
-  logic [1:0]                         i2o_read;
-  logic [1:0]                         i2o_write;
-  logic [1:0][7:0]                    i2o_address;
-  logic [1:0][EXTRINSIC_WIDTH-1:0]    i2o_write_data;
-  logic [1:0][EXTRINSIC_WIDTH-1:0]    i2o_read_data;
-  logic [1:0]                         o2i_read;
-  logic [1:0]                         o2i_write;
-  logic [1:0][7:0]                    o2i_address;
-  logic [1:0][EXTRINSIC_WIDTH-1:0]    o2i_write_data;
-  logic [1:0][EXTRINSIC_WIDTH-1:0]    o2i_read_data;
+  logic                            read_address_valid;
+  logic                            read_address_outer;
+  logic                            read_bank;
+  logic [7:0]                      read_word;
+  logic [1:0]                      read_rotation;
+  logic                            write_address_valid;
+  logic                            write_address_outer;
+  logic                            write_bank;
+  logic [7:0]                      write_word;
+  logic [1:0]                      write_rotation;
+  logic                            inner_out_valid;
+  logic [8:0]                      inner_out_step;
+  logic                            outer_out_valid;
+  logic [7:0]                      outer_out_step;
+  logic                            inner_in_valid;
+  logic                            outer_in_valid;
+  logic [EXTRINSIC_WIDTH-1:0]      apriori_first;
+  logic [EXTRINSIC_WIDTH-1:0]      apriori_second;
+  logic [EXTRINSIC_WIDTH-1:0]      inner_extrinsic;
+  logic [EXTRINSIC_WIDTH-1:0]      outer_extrinsic_even;
+  logic [EXTRINSIC_WIDTH-1:0]      outer_extrinsic_odd;
+  logic [1:0]                      i2o_read;
+  logic [1:0]                      i2o_write;
+  logic [1:0][7:0]                 i2o_address;
+  logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_write_data;
+  logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_read_data;
+  logic [1:0]                      o2i_read;
+  logic [1:0]                      o2i_write;
+  logic [1:0][7:0]                 o2i_address;
+  logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_write_data;
+  logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_read_data;
 
   sccc_qpp_address u_address (
     .clk                 (clk),

@@ -5,26 +5,26 @@
 module sccc_decision_out
   import sccc_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 core_rst,
+  input  logic                clk,
+  input  logic                core_rst,
 
   // Decisions of the last outer pass, bit 256 t + k' from window t
-  input  logic                 decision_valid,
-  input  logic                 last_pass,
-  input  logic [7:0]           decision_step,
-  input  logic [WINDOWS-1:0]   decision_bits,
+  input  logic                decision_valid,
+  input  logic                last_pass,
+  input  logic [7:0]          decision_step,
+  input  logic [WINDOWS-1:0]  decision_bits,
 
   // Burst end from the sequencer
-  input  logic                 burst_done,
-  input  logic [TAG_BITS-1:0]  burst_tag,
-  output logic                 busy,
+  input  logic                burst_done,
+  input  logic [TAG_BITS-1:0] burst_tag,
+  output logic                busy,
 
   // Decision stream
-  output logic [31:0]          m_axis_tdata,
-  output logic [TAG_BITS-1:0]  m_axis_tuser,
-  output logic                 m_axis_tvalid,
-  output logic                 m_axis_tlast,
-  input  logic                 m_axis_tready
+  output logic [31:0]         m_axis_tdata,
+  output logic [TAG_BITS-1:0] m_axis_tuser,
+  output logic                m_axis_tvalid,
+  output logic                m_axis_tlast,
+  input  logic                m_axis_tready
 );
 
   localparam int BEAT_BITS = $clog2(DECISION_BEATS);
@@ -77,19 +77,20 @@ module sccc_decision_out
   // written while it drains.
   logic                 sending;
   logic [BEAT_BITS-1:0] beat;
+  logic                 beat_valid;
   logic                 load;
   logic [31:0]          beat_data;
 
-  assign load      = sending && (!m_axis_tvalid || m_axis_tready);
+  assign load      = sending && (!beat_valid || m_axis_tready);
   assign beat_data = decisions[beat[BEAT_BITS-1:WORD_BITS]][beat[WORD_BITS-1:0]*32 +: 32];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy          <= 1'b0;
-      sending       <= 1'b0;
-      beat          <= '0;
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
+      busy         <= 1'b0;
+      sending      <= 1'b0;
+      beat         <= '0;
+      beat_valid   <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else begin
       if (burst_done) begin
         busy    <= 1'b1;
@@ -100,16 +101,19 @@ module sccc_decision_out
         beat    <= beat + 1'b1;
       end
       if (load) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast  <= beat == BEAT_BITS'(DECISION_BEATS - 1);
+        beat_valid   <= 1'b1;
+        m_axis_tlast <= beat == BEAT_BITS'(DECISION_BEATS - 1);
       end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
+        beat_valid <= 1'b0;
       end
-      if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+      if (beat_valid && m_axis_tready && m_axis_tlast) begin
         busy <= 1'b0;
       end
     end
   end
+
+  // Masked in the first cycle of a reset, before the register has cleared
+  assign m_axis_tvalid = beat_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (burst_done) begin

@@ -5,50 +5,50 @@
 module sccc_permute
   import sccc_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         core_rst,
-  input  logic                         first_iteration,
+  input  logic                                    clk,
+  input  logic                                    core_rst,
+  input  logic                                    first_iteration,
 
   // Read address
-  input  logic                         read_address_valid,
-  input  logic                         read_address_outer,
-  input  logic                         read_bank,
-  input  logic [7:0]                   read_word,
-  input  logic [1:0]                   read_rotation,
+  input  logic                                    read_address_valid,
+  input  logic                                    read_address_outer,
+  input  logic                                    read_bank,
+  input  logic [$clog2(EXTRINSIC_WORDS)-1:0]      read_word,
+  input  logic [1:0]                              read_rotation,
 
   // Write address
-  input  logic                         write_address_valid,
-  input  logic                         write_address_outer,
-  input  logic                         write_bank,
-  input  logic [7:0]                   write_word,
-  input  logic [1:0]                   write_rotation,
+  input  logic                                    write_address_valid,
+  input  logic                                    write_address_outer,
+  input  logic                                    write_bank,
+  input  logic [$clog2(EXTRINSIC_WORDS)-1:0]      write_word,
+  input  logic [1:0]                              write_rotation,
 
   // A-priori values to the engines, lane t for window t
-  output logic                         inner_in_valid,
-  output logic                         outer_in_valid,
-  output logic [EXTRINSIC_WIDTH-1:0]   apriori_first,
-  output logic [EXTRINSIC_WIDTH-1:0]   apriori_second,
+  output logic                                    inner_in_valid,
+  output logic                                    outer_in_valid,
+  output logic [EXTRINSIC_WIDTH-1:0]              apriori_first,
+  output logic [EXTRINSIC_WIDTH-1:0]              apriori_second,
 
   // Extrinsics from the engines, lane t from window t
-  input  logic                         inner_out_valid,
-  input  logic [EXTRINSIC_WIDTH-1:0]   inner_extrinsic,
-  input  logic                         outer_out_valid,
-  input  logic [EXTRINSIC_WIDTH-1:0]   outer_extrinsic_even,
-  input  logic [EXTRINSIC_WIDTH-1:0]   outer_extrinsic_odd,
+  input  logic                                    inner_out_valid,
+  input  logic [EXTRINSIC_WIDTH-1:0]              inner_extrinsic,
+  input  logic                                    outer_out_valid,
+  input  logic [EXTRINSIC_WIDTH-1:0]              outer_extrinsic_even,
+  input  logic [EXTRINSIC_WIDTH-1:0]              outer_extrinsic_odd,
 
   // Inner-to-outer banks, index 0 even, 1 odd
-  output logic [1:0]                   i2o_read,
-  output logic [1:0]                   i2o_write,
+  output logic [1:0]                              i2o_read,
+  output logic [1:0]                              i2o_write,
   output logic [1:0][$clog2(EXTRINSIC_WORDS)-1:0] i2o_address,
-  output logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_write_data,
-  input  logic [1:0][EXTRINSIC_WIDTH-1:0] i2o_read_data,
+  output logic [1:0][EXTRINSIC_WIDTH-1:0]         i2o_write_data,
+  input  logic [1:0][EXTRINSIC_WIDTH-1:0]         i2o_read_data,
 
   // Outer-to-inner banks
-  output logic [1:0]                   o2i_read,
-  output logic [1:0]                   o2i_write,
+  output logic [1:0]                              o2i_read,
+  output logic [1:0]                              o2i_write,
   output logic [1:0][$clog2(EXTRINSIC_WORDS)-1:0] o2i_address,
-  output logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_write_data,
-  input  logic [1:0][EXTRINSIC_WIDTH-1:0] o2i_read_data
+  output logic [1:0][EXTRINSIC_WIDTH-1:0]         o2i_write_data,
+  input  logic [1:0][EXTRINSIC_WIDTH-1:0]         o2i_read_data
 );
 
   localparam int LANE_BITS  = $clog2(WINDOWS);
@@ -73,10 +73,10 @@ module sccc_permute
   assign i2o_read[1] = read_address_valid && read_address_outer;
 
   // Request tags until the read data returns
-  logic [READ_DELAY-1:0]               read_valid_delay;
-  logic [READ_DELAY-1:0]               read_outer_delay;
-  logic [READ_DELAY-1:0]               read_bank_delay;
-  logic [READ_DELAY-1:0][1:0]          read_rotation_delay;
+  logic [READ_DELAY-1:0]      read_valid_delay;
+  logic [READ_DELAY-1:0]      read_outer_delay;
+  logic [READ_DELAY-1:0]      read_bank_delay;
+  logic [READ_DELAY-1:0][1:0] read_rotation_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,11 +159,11 @@ module sccc_permute
   end
 
   // Output registers toward the macros
-  logic [1:0]                 i2o_write_next;
-  logic [7:0]                 write_word_out;
-  logic [EXTRINSIC_WIDTH-1:0] write_first;
-  logic [EXTRINSIC_WIDTH-1:0] write_second;
-  logic                       o2i_write_both;
+  logic [1:0]                         i2o_write_next;
+  logic [$clog2(EXTRINSIC_WORDS)-1:0] write_word_out;
+  logic [EXTRINSIC_WIDTH-1:0]         write_first;
+  logic [EXTRINSIC_WIDTH-1:0]         write_second;
+  logic                               o2i_write_both;
 
   assign i2o_write_next[0] = write_address_valid && !write_address_outer && !write_bank;
   assign i2o_write_next[1] = write_address_valid && !write_address_outer && write_bank;

@@ -5,27 +5,27 @@
 module sccc_phase_update
   import sccc_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            core_rst,
+  input  logic                             clk,
+  input  logic                             core_rst,
 
   // Schedule from the sequencer
-  input  logic                            preload,
-  input  logic                            preload_first,
-  input  logic                            step_valid,
-  input  logic                            step_outer,
-  input  logic [8:0]                      step,
+  input  logic                             preload,
+  input  logic                             preload_first,
+  input  logic                             step_valid,
+  input  logic                             step_outer,
+  input  logic [8:0]                       step,
 
   // Phase memory
-  output logic                            read,
-  output logic                            write,
-  output logic [$clog2(PHASE_WORDS)-1:0]  address,
-  output logic [PHASE_WIDTH-1:0]          write_data,
-  input  logic [PHASE_WIDTH-1:0]          read_data,
+  output logic                             read,
+  output logic                             write,
+  output logic [$clog2(PHASE_WORDS)-1:0]   address,
+  output logic [PHASE_WIDTH-1:0]           write_data,
+  input  logic [PHASE_WIDTH-1:0]           read_data,
 
   // Words written back by the inner engines, window t in bits 64t+63:64t
-  input  logic                            phase_valid,
-  input  logic [4:0]                      phase_segment,
-  input  logic [WINDOWS*PHASE_WIDTH-1:0]  phase_words,
+  input  logic                             phase_valid,
+  input  logic [4:0]                       phase_segment,
+  input  logic [WINDOWS*PHASE_WIDTH-1:0]   phase_words,
 
   // Refreshed weights, window t in bits 24t+23:24t
   output logic [WINDOWS*4*WEIGHT_BITS-1:0] weights
@@ -68,9 +68,9 @@ module sccc_phase_update
   end
 
   // In the pass: step j' = 16 s + 8 + t reads segment s + 1 of window t
-  logic [3:0]             slot;
-  logic                   run_request;
-  logic [4:0]             run_segment;
+  logic [3:0] slot;
+  logic       run_request;
+  logic [4:0] run_segment;
 
   assign slot        = step[3:0] - 4'd8;
   assign run_request = step_valid && !step_outer && slot < 4'(WINDOWS) && step[8:4] != 5'd31;
@@ -145,12 +145,12 @@ module sccc_phase_update
   end
 
   // Stage 1: fields, masked on the first iteration, and pairwise maxima
-  logic [PHASE_WIDTH-1:0]                  word;
-  logic                                    fields_valid;
-  logic [WINDOW_BITS-1:0]                  fields_window;
-  logic [3:0][WEIGHT_BITS-1:0]             fields_weights;
-  logic [3:0][PHASE_SUM_BITS-1:0]          fields_sums;
-  logic [1:0][PHASE_SUM_BITS-1:0]          pair_maximum;
+  logic [PHASE_WIDTH-1:0]         word;
+  logic                           fields_valid;
+  logic [WINDOW_BITS-1:0]         fields_window;
+  logic [3:0][WEIGHT_BITS-1:0]    fields_weights;
+  logic [3:0][PHASE_SUM_BITS-1:0] fields_sums;
+  logic [1:0][PHASE_SUM_BITS-1:0] pair_maximum;
 
   assign word = mask ? '0 : read_data;
 
@@ -176,11 +176,11 @@ module sccc_phase_update
   end
 
   // Stage 2: best sum
-  logic                                    best_valid;
-  logic [WINDOW_BITS-1:0]                  best_window;
-  logic [3:0][WEIGHT_BITS-1:0]             best_weights;
-  logic [3:0][PHASE_SUM_BITS-1:0]          best_sums;
-  logic [PHASE_SUM_BITS-1:0]               best;
+  logic                           best_valid;
+  logic [WINDOW_BITS-1:0]         best_window;
+  logic [3:0][WEIGHT_BITS-1:0]    best_weights;
+  logic [3:0][PHASE_SUM_BITS-1:0] best_sums;
+  logic [PHASE_SUM_BITS-1:0]      best;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,10 +199,10 @@ module sccc_phase_update
   end
 
   // Stage 3: excess of the best sum over each, limited to 63
-  logic                                    excess_valid;
-  logic [WINDOW_BITS-1:0]                  excess_window;
-  logic [3:0][WEIGHT_BITS-1:0]             excess_weights;
-  logic [3:0][WEIGHT_BITS-1:0]             excess;
+  logic                        excess_valid;
+  logic [WINDOW_BITS-1:0]      excess_window;
+  logic [3:0][WEIGHT_BITS-1:0] excess_weights;
+  logic [3:0][WEIGHT_BITS-1:0] excess;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,29 +3,29 @@
 // ----------------------------------------------------------------------------
 
 module sccc_qpp_address (
-  input  logic        clk,
-  input  logic        core_rst,
+  input  logic       clk,
+  input  logic       core_rst,
 
   // Read side, from the sequencer
-  input  logic        read_valid,
-  input  logic        read_outer,
-  input  logic [8:0]  read_step,
-  output logic        read_address_valid,
-  output logic        read_address_outer,
-  output logic        read_bank,
-  output logic [7:0]  read_word,
-  output logic [1:0]  read_rotation,
+  input  logic       read_valid,
+  input  logic       read_outer,
+  input  logic [8:0] read_step,
+  output logic       read_address_valid,
+  output logic       read_address_outer,
+  output logic       read_bank,
+  output logic [7:0] read_word,
+  output logic [1:0] read_rotation,
 
   // Write side, from the engine outputs
-  input  logic        inner_write_valid,
-  input  logic [8:0]  inner_write_step,
-  input  logic        outer_write_valid,
-  input  logic [7:0]  outer_write_step,
-  output logic        write_address_valid,
-  output logic        write_address_outer,
-  output logic        write_bank,
-  output logic [7:0]  write_word,
-  output logic [1:0]  write_rotation
+  input  logic       inner_write_valid,
+  input  logic [8:0] inner_write_step,
+  input  logic       outer_write_valid,
+  input  logic [7:0] outer_write_step,
+  output logic       write_address_valid,
+  output logic       write_address_outer,
+  output logic       write_bank,
+  output logic [7:0] write_word,
+  output logic [1:0] write_rotation
 );
 
   logic rst;

@@ -5,39 +5,39 @@
 module sccc_sequencer
   import sccc_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      core_rst,
+  input  logic                     clk,
+  input  logic                     core_rst,
 
   // Channel halves from the loader
-  input  logic [1:0]                loaded,
-  input  logic [1:0][TAG_BITS-1:0]  tags,
-  output logic                      decode_half,
-  output logic                      release_half,
+  input  logic [1:0]               loaded,
+  input  logic [1:0][TAG_BITS-1:0] tags,
+  output logic                     decode_half,
+  output logic                     release_half,
 
   // Burst events
-  output logic                      burst_start,
-  output logic                      burst_done,
-  output logic [TAG_BITS-1:0]       burst_tag,
-  input  logic                      decision_busy,
+  output logic                     burst_start,
+  output logic                     burst_done,
+  output logic [TAG_BITS-1:0]      burst_tag,
+  input  logic                     decision_busy,
 
   // Step stream of a pass
-  output logic                      step_valid,
-  output logic                      step_outer,
-  output logic [8:0]                step,
+  output logic                     step_valid,
+  output logic                     step_outer,
+  output logic [8:0]               step,
 
   // Preloads ahead of an inner pass
-  output logic                      preload,
-  output logic                      preload_first,
+  output logic                     preload,
+  output logic                     preload_first,
 
   // Engine control
-  output logic                      inner_clock_enable,
-  output logic                      outer_clock_enable,
-  output logic                      inner_pass_start,
-  output logic                      outer_pass_start,
-  output logic                      first_iteration,
-  output logic                      last_pass,
-  input  logic                      inner_pass_done,
-  input  logic                      outer_pass_done
+  output logic                     inner_clock_enable,
+  output logic                     outer_clock_enable,
+  output logic                     inner_pass_start,
+  output logic                     outer_pass_start,
+  output logic                     first_iteration,
+  output logic                     last_pass,
+  input  logic                     inner_pass_done,
+  input  logic                     outer_pass_done
 );
 
   // Cycles from burst_start to the first step: the preloads need six, the

@@ -5,23 +5,23 @@
 module sccc_symbol_fetch
   import sccc_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            core_rst,
+  input  logic                          clk,
+  input  logic                          core_rst,
 
   // Schedule from the sequencer
-  input  logic                            preload,
-  input  logic                            decode_half,
-  input  logic                            step_valid,
-  input  logic                            step_outer,
-  input  logic [8:0]                      step,
+  input  logic                          preload,
+  input  logic                          decode_half,
+  input  logic                          step_valid,
+  input  logic                          step_outer,
+  input  logic [8:0]                    step,
 
   // Channel buffer halves
-  output logic [1:0]                      read,
-  output logic [7:0]                      read_address,
-  input  logic [1:0][CHANNEL_WIDTH-1:0]   read_data,
+  output logic [1:0]                    read,
+  output logic [7:0]                    read_address,
+  input  logic [1:0][CHANNEL_WIDTH-1:0] read_data,
 
   // Symbol of the current step, window t in bits 16t+15:16t
-  output logic [WINDOWS*16-1:0]           symbols
+  output logic [WINDOWS*16-1:0]         symbols
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOWS);

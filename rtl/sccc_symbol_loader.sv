@@ -5,29 +5,29 @@
 module sccc_symbol_loader
   import sccc_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          core_rst,
+  input  logic                             clk,
+  input  logic                             core_rst,
 
   // Symbol stream
-  input  logic [CHANNEL_WIDTH-1:0]      s_axis_tdata,
-  input  logic [TAG_BITS-1:0]           s_axis_tuser,
-  input  logic                          s_axis_tvalid,
-  input  logic                          s_axis_tlast,
-  output logic                          s_axis_tready,
+  input  logic [CHANNEL_WIDTH-1:0]         s_axis_tdata,
+  input  logic [TAG_BITS-1:0]              s_axis_tuser,
+  input  logic                             s_axis_tvalid,
+  input  logic                             s_axis_tlast,
+  output logic                             s_axis_tready,
 
   // Channel buffer writes
-  output logic [1:0]                    write,
+  output logic [1:0]                       write,
   output logic [$clog2(CHANNEL_WORDS)-1:0] write_address,
-  output logic [CHANNEL_WIDTH-1:0]      write_data,
+  output logic [CHANNEL_WIDTH-1:0]         write_data,
 
   // Half ownership
-  output logic [1:0]                    loaded,
-  output logic [1:0][TAG_BITS-1:0]      tags,
-  input  logic                          release_half,
-  input  logic                          release_index,
+  output logic [1:0]                       loaded,
+  output logic [1:0][TAG_BITS-1:0]         tags,
+  input  logic                             release_half,
+  input  logic                             release_index,
 
   // Framing fault, one pulse per discarded burst
-  output logic                          malformed
+  output logic                             malformed
 );
 
   logic rst;
@@ -102,23 +102,28 @@ module sccc_symbol_loader
 
   // Ready while the half being filled is free. The half switches when a
   // burst completes, so ready then follows the other half.
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else if (complete) begin
-      s_axis_tready <= !loaded_next[!fill];
+      ready <= !loaded_next[!fill];
     end else begin
-      s_axis_tready <= !loaded_next[fill];
+      ready <= !loaded_next[fill];
     end
   end
+
+  // Masked in the first cycle of a reset, before the register has cleared
+  assign s_axis_tready = ready && !rst;
 
   // ==========================================================================
   // Buffer writes
   // ==========================================================================
 
   // One register stage from the port, then the wrapper's own
-  logic       write_valid;
-  logic       write_index;
+  logic write_valid;
+  logic write_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
