@@ -144,16 +144,21 @@ module sccc_phase_update
     tag_window <= {tag_window[READ_DELAY-2:0], read_window};
   end
 
-  // Stage 1: fields, masked on the first iteration, and pairwise maxima
-  logic [PHASE_WIDTH-1:0]         word;
+  // Stage 1: fields and pairwise maxima, all zero on the first iteration
   logic                           fields_valid;
   logic [WINDOW_BITS-1:0]         fields_window;
   logic [3:0][WEIGHT_BITS-1:0]    fields_weights;
   logic [3:0][PHASE_SUM_BITS-1:0] fields_sums;
   logic [1:0][PHASE_SUM_BITS-1:0] pair_maximum;
+  logic [3:0][PHASE_SUM_BITS-1:0] sums;
 
-  assign word = mask ? '0 : read_data;
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      sums[h] = read_data[24 + h*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+    end
+  end
 
+  // The mask acts after the compares, off their path
   always_ff @(posedge clk) begin
     if (rst) begin
       fields_valid <= 1'b0;
@@ -162,15 +167,16 @@ module sccc_phase_update
     end
     fields_window <= tag_window[READ_DELAY-1];
     for (int h = 0; h < 4; h++) begin
-      fields_weights[h] <= word[h*WEIGHT_BITS +: WEIGHT_BITS];
-      fields_sums[h]    <= word[24 + h*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+      fields_weights[h] <= mask ? '0 : read_data[h*WEIGHT_BITS +: WEIGHT_BITS];
+      fields_sums[h]    <= mask ? '0 : sums[h];
     end
     for (int pair = 0; pair < 2; pair++) begin
-      if ($signed(word[24 + 2*pair*PHASE_SUM_BITS +: PHASE_SUM_BITS])
-          >= $signed(word[24 + (2*pair+1)*PHASE_SUM_BITS +: PHASE_SUM_BITS])) begin
-        pair_maximum[pair] <= word[24 + 2*pair*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+      if (mask) begin
+        pair_maximum[pair] <= '0;
+      end else if ($signed(sums[2*pair]) >= $signed(sums[2*pair+1])) begin
+        pair_maximum[pair] <= sums[2*pair];
       end else begin
-        pair_maximum[pair] <= word[24 + (2*pair+1)*PHASE_SUM_BITS +: PHASE_SUM_BITS];
+        pair_maximum[pair] <= sums[2*pair+1];
       end
     end
   end

@@ -46,12 +46,12 @@ module sccc_qpp_address (
   endfunction
 
   logic [10:0] read_position;
-  logic [8:0]  write_step;
   logic [10:0] write_position;
 
+  // The write side interleaves the inner step alone, so that the outer
+  // valid steers only the output select and not the adder.
   assign read_position  = interleave(read_step);
-  assign write_step     = outer_write_valid ? {1'b0, outer_write_step} : inner_write_step;
-  assign write_position = interleave(write_step);
+  assign write_position = interleave(inner_write_step);
 
   // Read address
   always_ff @(posedge clk) begin
@@ -81,7 +81,7 @@ module sccc_qpp_address (
     write_address_outer <= outer_write_valid;
     write_bank          <= write_position[0];
     if (outer_write_valid) begin
-      write_word     <= write_step[7:0];
+      write_word     <= outer_write_step;
       write_rotation <= 2'd0;
     end else begin
       write_word     <= write_position[8:1];
