@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// sccc_engine_boundary_store.sv: backward start metrics kept across passes
+// ----------------------------------------------------------------------------
+
+module sccc_engine_boundary_store #(
+  parameter int WIDTH   = 20,
+  parameter int ENTRIES = 31,
+  localparam int INDEX_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  write,
+  input  logic [INDEX_BITS-1:0] write_index,
+  input  logic [WIDTH-1:0]      write_data,
+  input  logic [INDEX_BITS-1:0] read_index,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  logic [WIDTH-1:0] entry [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[write_index] <= write_data;
+    end
+  end
+
+  assign read_data = entry[read_index];
+
+endmodule
