@@ -7,6 +7,8 @@ module inner_engine_tb;
   import sccc_pkg::*;
 
   localparam int STEPS    = INNER_STEPS;
+  localparam int FIRST_OUTPUT = 25;
+  localparam int PASS_CYCLES  = 538;
   localparam int SEGMENTS = INNER_SUBWINDOWS;
 
   // --------------------------------------------------------------------------
@@ -334,6 +336,8 @@ module inner_engine_tb;
     if (out_count != STEPS) fail($sformatf("%0d extrinsics", out_count));
     if (phase_count != SEGMENTS) fail($sformatf("%0d phase words", phase_count));
     if (!start_seen || !end_seen) fail("window metric missing");
+    if (first_out_cycle - step_cycle != FIRST_OUTPUT) fail("first output latency");
+    if (done_cycle - step_cycle != PASS_CYCLES) fail("pass length");
     $display("inner_engine_tb: pass first=%0d gap=%0d: first output %0d cycles after step 0, pass_done after %0d",
              first, gap, first_out_cycle - step_cycle, done_cycle - step_cycle);
     boundary = boundary_next;

@@ -7,6 +7,8 @@ module outer_engine_tb;
   import sccc_pkg::*;
 
   localparam int STEPS      = OUTER_STEPS;
+  localparam int FIRST_OUTPUT = 23;
+  localparam int PASS_CYCLES  = 279;
   localparam int SUBWINDOWS = OUTER_SUBWINDOWS;
 
   // --------------------------------------------------------------------------
@@ -292,6 +294,8 @@ module outer_engine_tb;
 
     if (out_count != STEPS) fail($sformatf("%0d outputs", out_count));
     if (!start_seen || !end_seen) fail("window metric missing");
+    if (first_out_cycle - step_cycle != FIRST_OUTPUT) fail("first output latency");
+    if (done_cycle - step_cycle != PASS_CYCLES) fail("pass length");
     $display("outer_engine_tb: pass first=%0d last=%0d gap=%0d: first output %0d cycles after step 0, pass_done after %0d",
              first, last, gap, first_out_cycle - step_cycle, done_cycle - step_cycle);
     boundary = boundary_next;
