@@ -279,7 +279,8 @@ The decision on ``a[j]`` is 0 when
 -----------
 
 Step ``k`` has a-priori LLRs ``La1`` and ``La2`` of ``c[2k]`` and ``c[2k+1]``
-(inner-to-outer extrinsics, clipped to +/-80). The branch from state
+(inner-to-outer extrinsics, clipped to +/-80). The clipped values enter the
+branch metrics and every a-posteriori sum. The branch from state
 ``s = (u1, u2)`` with input ``u`` has ``c1 = u xor u1 xor u2`` and
 ``c2 = u xor u2`` and metric ``gamma = (c1 ? 0 : La1) + (c2 ? 0 : La2)``.
 
