@@ -40,6 +40,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Logic is optimised across module borders, and each cell is then grouped
+# into its module, so that the flat netlist names every cell by its path
+# (g_tile[2].u_outer._123_) and the floorplan can find a unit's cells.
+set_keep_hierarchy -all -across
+
 read_rtl -top sccc_dec {*}$source_files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -55,4 +60,4 @@ report_results
 report_cell_usage > $output_dir/cells.rpt
 report_checks -path_count 5 > $output_dir/timing.rpt
 report_memories > $output_dir/memories.rpt
-write_netlist $output_dir/sccc_dec.v
+write_netlist -flat -paths $output_dir/sccc_dec.v
