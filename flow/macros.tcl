@@ -52,13 +52,37 @@ lassign [macro_size $phase] phase_width phase_height
 # even (MY), a pin channel, i2o odd (MY), a shared pin channel, o2i even (R0),
 # a pin channel, o2i odd (R0), the other channel-buffer pin channel. A pin
 # channel is 5.4 um between macro edges (5 um plus a little for the grid),
-# the shared one twice that. The wall channels hold the fetch and loader
-# registers and the hold buffers of 267 channel-buffer pins.
+# the shared one twice that.
 set pin_channel  5.4
-set wall_channel 6.48
-set column_width [expr {2 * $wall_channel + 4 * $extrinsic_width + 4 * $pin_channel}]
+set row_width    [expr {4 * $extrinsic_width + 4 * $pin_channel}]
+
+# The column holds all logic but the engine tiles and the ring node, at 45%
+# density, to leave room for the hold buffers at the SRAM pins and for
+# repair. What is left over widens the two wall channels, which hold the
+# fetch and loader registers of the 267 channel-buffer pins.
+set column_density 0.45
+set halo $::env(MACRO_ROWS_HALO_X)
+set column_logic 0.0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match g_tile* $name] || [string match u_ring.* $name]} {
+        continue
+    }
+    set column_logic [expr {$column_logic + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set keep_out [expr {2 * $halo * $wall_height}]
+foreach inst [list $i2o_even $i2o_odd $o2i_even $o2i_odd $phase] {
+    lassign [macro_size $inst] width height
+    set keep_out [expr {$keep_out + ($width + 2 * $halo) * ($height + 2 * $halo)}]
+}
+set column_width [expr {($column_logic / $column_density + $keep_out) / $core_height}]
+set column_width [expr {max($column_width, $row_width + 2 * $pin_channel)}]
+set wall_channel [expr {($column_width - $row_width) / 2}]
 set column_left  [expr {$middle - $column_width / 2}]
 set column_right [expr {$middle + $column_width / 2}]
+puts [format "Column: %.0f um2 of logic, %.2f um between the walls, wall channels %.2f um" \
+          $column_logic $column_width $wall_channel]
 
 # The extrinsic row sits low in the column, leaving the south band for the
 # decision buffer, and the phase SRAM above it, below the loader band.
@@ -93,14 +117,13 @@ place_fixed $o2i_odd $x $extrinsic_bottom R0
 place_fixed $phase [expr {$middle - $phase_width / 2 + $pin_channel / 2}] $phase_bottom R0
 
 # ============================================================================
-# Engine tile regions
+# Engine tile and ring node regions
 # ============================================================================
 # Tiles 0 and 1 go in the west half and tiles 2 and 3 in the east half,
-# window order from the middle outward, each a full-height region sized for
-# its cells at 60% density. Regions are closed to other cells, so each half
-# keeps at least 8 um at its end for the ring node, the scan and ring port
-# logic and whatever the tiles leave free.
-set tile_density 0.60
+# window order from the middle outward, each a full-height region. Regions
+# are closed to other cells, so each half keeps 8 um at its end for the ring
+# node and the port logic there, and the tiles share the rest in proportion
+# to their cell area.
 set end_strip    8.0
 
 proc tile_cells {window} {
@@ -142,26 +165,32 @@ set halo_x     $::env(MACRO_ROWS_HALO_X)
 set west_inner [expr {$column_left - $wall_width - $halo_x}]
 set east_inner [expr {$column_right + $wall_width + $halo_x}]
 
-proc tile_widths {near far room height density} {
-    set near_width [expr {[cell_area $near] / $height / $density}]
-    set far_width  [expr {[cell_area $far] / $height / $density}]
-    if {$near_width + $far_width > $room} {
-        utl::warn FLW 923 "Engine tiles need [format %.1f [expr {$near_width + $far_width}]] um of a half that has $room um; regions are packed tighter."
-        set scale [expr {$room / ($near_width + $far_width)}]
-        set near_width [expr {$near_width * $scale}]
-        set far_width  [expr {$far_width * $scale}]
-    }
-    return [list $near_width $far_width]
+proc tile_widths {near far room} {
+    set near_area [cell_area $near]
+    set far_area  [cell_area $far]
+    set near_width [expr {$room * $near_area / ($near_area + $far_area)}]
+    return [list $near_width [expr {$room - $near_width}]]
 }
 
 set tile0 [tile_cells 0]
 set tile1 [tile_cells 1]
-lassign [tile_widths $tile0 $tile1 [expr {$west_inner - $core_left - $end_strip}] $core_height $tile_density] width0 width1
+lassign [tile_widths $tile0 $tile1 [expr {$west_inner - $core_left - $end_strip}]] width0 width1
 make_region tile_0 [expr {$west_inner - $width0}] $west_inner $tile0
 make_region tile_1 [expr {$west_inner - $width0 - $width1}] [expr {$west_inner - $width0}] $tile1
 
 set tile2 [tile_cells 2]
 set tile3 [tile_cells 3]
-lassign [tile_widths $tile2 $tile3 [expr {$core_right - $east_inner - $end_strip}] $core_height $tile_density] width2 width3
+lassign [tile_widths $tile2 $tile3 [expr {$core_right - $east_inner - $end_strip}]] width2 width3
 make_region tile_2 $east_inner [expr {$east_inner + $width2}] $tile2
 make_region tile_3 [expr {$east_inner + $width2}] [expr {$east_inner + $width2 + $width3}] $tile3
+
+# The ring node and its output register take the west end, by the ring and
+# scan pins, so that the ring_clk tree stays small; ring_out_* is driven
+# across the strip within its 10 ns budget.
+set ring_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_ring.* [string map {\\ {}} [$inst getName]]]} {
+        lappend ring_cells $inst
+    }
+}
+make_region ring $core_left [expr {$core_left + $end_strip}] $ring_cells
