@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# Makefile: build of sccc_dec from RTL to layout
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN        = sccc_dec
+RTL_FILES    ?= $(shell python3 scripts/rtl_files.py --synthesis)
+FUNC_SDC      = constraints/$(DESIGN)_func.sdc
+SHIFT_SDC     = constraints/$(DESIGN)_shift.sdc
+
+BUILD         = build/flow
+SYNTH_DIR     = $(BUILD)/synth
+NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
+FLOW_WORK     = $(CURDIR)/$(BUILD)
+RESULTS       = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+PLACED_DEF    = $(BUILD)/$(DESIGN)_placed.def
+ROUTED_DEF    = $(BUILD)/$(DESIGN)_groute.def
+
+# The flow starts from the synthesized netlist, staged as its own synthesis
+# result; -o keeps it from synthesizing again.
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+	NUM_CORES=4 \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place groute check-floorplan vt-share report-placed pin-access \
+	route-trial layout-image flow-ci clean
+
+all: groute check-floorplan
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_SDC=$(CURDIR)/$(FUNC_SDC) SCAN_EN_FREE=1 $(SYNTH_ENV) \
+		$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack)|FLOW-040" $(SYNTH_DIR)/synth.log
+
+# A new netlist or flow setting clears the earlier layout.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(wildcard flow/*)
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $@
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+
+# ============================================================================
+# Layout
+# ============================================================================
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+place: $(RESULTS)/1_2_yosys.v
+	$(FLOW) place
+	ODB=$(RESULTS)/3_place.odb DEF=$(PLACED_DEF) $(PNR_RUN) scripts/export_def.tcl
+
+groute: place
+	$(FLOW) grt
+	ODB=$(RESULTS)/5_1_grt.odb DEF=$(ROUTED_DEF) $(PNR_RUN) scripts/export_def.tcl
+
+# ============================================================================
+# Checks and figures
+# ============================================================================
+check-floorplan:
+	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
+
+vt-share:
+	python3 scripts/vt_share.py $(PLACED_DEF)
+
+report-placed:
+	for mode in func shift; do \
+		ODB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN)_$$mode.sdc \
+			$(PNR_RUN) scripts/report_placed.tcl > $(BUILD)/report_placed_$$mode.log 2>&1 || exit 1; \
+		grep -E "^(wns|tns|worst|die|core|cells|cell area|macro area|utilization)" $(BUILD)/report_placed_$$mode.log; \
+	done
+
+# Pin access of every cell and SRAM pin, and a detailed routing trial of
+# the SRAM nets alone, on the globally routed layout.
+pin-access:
+	ODB=$(RESULTS)/5_1_grt.odb $(PNR_RUN) scripts/pin_access.tcl
+
+route-trial:
+	mkdir -p $(BUILD)/trial
+	ODB=$(RESULTS)/5_1_grt.odb REPORT_DIR=$(BUILD)/trial $(PNR_RUN) scripts/macro_route_trial.tcl
+
+layout-image:
+	DEF=$(CURDIR)/$(PLACED_DEF) IMAGE=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD)/layout_full.png -resize 800x -colors 16 doc/layout.png
+
+# Landing check: the flow through global placement and its targets.
+flow-ci: place check-floorplan vt-share
+
+clean:
+	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
