@@ -59,12 +59,30 @@
   "bench": {
     "top": "sccc_dec_tb",
     "files": [
+      "tb/symbol_source.sv",
+      "tb/decision_sink.sv",
+      "tb/ring_master.sv",
       "tb/sccc_dec_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=twice",
+      "+test=saturated",
+      "+test=phase",
+      "+test=config",
+      "+test=ring",
+      "+test=malformed",
+      "+test=core_reset +seed=1",
+      "+test=ring_reset",
+      "+test=both_resets +seed=2",
+      "+test=drain"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sccc_model.py",
