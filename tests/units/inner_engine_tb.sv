@@ -9,6 +9,7 @@ module inner_engine_tb;
   localparam int STEPS    = INNER_STEPS;
   localparam int FIRST_OUTPUT = 25;
   localparam int PASS_CYCLES  = 538;
+  localparam int RESET_CYCLES = 4;
   localparam int SEGMENTS = INNER_SUBWINDOWS;
 
   // --------------------------------------------------------------------------
@@ -245,6 +246,7 @@ module inner_engine_tb;
   int phase_count;
   bit start_seen;
   bit end_seen;
+  bit quiet = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -283,7 +285,7 @@ module inner_engine_tb;
     return (level + int'($urandom() % 201) - 100) & 1023;
   endfunction
 
-  task automatic run_pass(bit first, int gap);
+  task automatic run_pass(bit first, int gap, int reset_step = -1);
     int level;
     level          = int'($urandom() % 1024);
     init_metric[0] = nearby(level);
@@ -313,6 +315,23 @@ module inner_engine_tb;
     done_cycle  = -1;
     first_out_cycle = -1;
     for (int j = 0; j < STEPS; j++) begin
+      // Core reset in mid-pass with the gate enable dropped, as the sequencer
+      // does in reset. The engine registers the reset, so its outputs must be
+      // low from the second edge after the reset is first sampled until the
+      // next pass.
+      if (j == reset_step) begin
+        in_valid   = 1'b0;
+        clock_enable = 1'b0;
+        core_rst     = 1'b1;
+        repeat (RESET_CYCLES) @(negedge clk);
+        core_rst = 1'b0;
+        @(negedge clk);
+        quiet    = 1'b1;
+        repeat (64) @(negedge clk);
+        quiet = 1'b0;
+        $display("inner_engine_tb: reset at step %0d, quiet afterwards", reset_step);
+        return;
+      end
       in_valid   = 1'b1;
       in_symbol  = {8'(symbol_q[j]), 8'(symbol_i[j])};
       in_apriori = 8'(apriori[j]);
@@ -348,6 +367,9 @@ module inner_engine_tb;
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    if (quiet && (out_valid || bwd_start_valid || fwd_end_valid || pass_done || out_phase_valid)) begin
+      fail("output after a reset");
+    end
     if (out_valid) begin
       int expected_step;
       expected_step = 16 * (out_count / 16) + 15 - out_count % 16;
@@ -420,6 +442,8 @@ module inner_engine_tb;
     run_pass(0, 3);
     make_data(127, 10, 0);
     run_pass(0, 1);
+    make_data(40, 3, 0);
+    run_pass(0, 0, 300);
 
     // Another table and scale, as a new burst would bring
     corr_table = 32'h0123_5678;

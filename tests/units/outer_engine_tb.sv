@@ -9,6 +9,7 @@ module outer_engine_tb;
   localparam int STEPS      = OUTER_STEPS;
   localparam int FIRST_OUTPUT = 23;
   localparam int PASS_CYCLES  = 279;
+  localparam int RESET_CYCLES = 1;
   localparam int SUBWINDOWS = OUTER_SUBWINDOWS;
 
   // --------------------------------------------------------------------------
@@ -220,6 +221,7 @@ module outer_engine_tb;
   int out_count;
   bit start_seen;
   bit end_seen;
+  bit quiet = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -248,7 +250,7 @@ module outer_engine_tb;
     return (level + int'($urandom() % 201) - 100) & 1023;
   endfunction
 
-  task automatic run_pass(bit first, bit last, int gap);
+  task automatic run_pass(bit first, bit last, int gap, int reset_step = -1);
     int level;
     level = int'($urandom() % 1024);
     for (int s = 0; s < 4; s++) init_metric[s] = nearby(level);
@@ -277,6 +279,23 @@ module outer_engine_tb;
     done_cycle      = -1;
     first_out_cycle = -1;
     for (int k = 0; k < STEPS; k++) begin
+      // Core reset in mid-pass with the gate enable dropped, as the sequencer
+      // does in reset. The engine registers the reset, so its outputs must be
+      // low from the second edge after the reset is first sampled until the
+      // next pass.
+      if (k == reset_step) begin
+        in_valid          = 1'b0;
+        clock_enable = 1'b0;
+        core_rst     = 1'b1;
+        repeat (RESET_CYCLES) @(negedge clk);
+        core_rst = 1'b0;
+        @(negedge clk);
+        quiet    = 1'b1;
+        repeat (64) @(negedge clk);
+        quiet = 1'b0;
+        $display("outer_engine_tb: reset at step %0d, quiet afterwards", reset_step);
+        return;
+      end
       in_valid        = 1'b1;
       in_apriori_even = 8'(apriori_even[k]);
       in_apriori_odd  = 8'(apriori_odd[k]);
@@ -306,6 +325,9 @@ module outer_engine_tb;
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    if (quiet && (out_valid || bwd_start_valid || fwd_end_valid || pass_done)) begin
+      fail("output after a reset");
+    end
     if (out_valid) begin
       int expected_step;
       expected_step = 16 * (out_count / 16) + 15 - out_count % 16;
@@ -376,6 +398,8 @@ module outer_engine_tb;
     run_pass(0, 0, 2);
     make_data(127, 30);
     run_pass(0, 1, 1);
+    make_data(60, 5);
+    run_pass(0, 0, 0, 200);
 
     corr_table = 32'hf0e1_d2c3;
     ext_scale  = 5'd1;
