@@ -983,15 +983,56 @@ module sccc_dec_tb;
     check_counters("after the refill burst");
   endtask
 
+  // A core reset delay clk cycles after the edge on which the node takes a
+  // commit, while the crossing burst that takes the new set starts. The node
+  // must offer the committed set again, and the refill decodes with it.
+  task automatic handover_reset(input int delay, inout int loaded);
+    logic [7:0] hop_back;
+    logic [7:0] command_back;
+    logic [7:0] data_back;
+
+    write_shadow(set_table[1 - loaded], set_scale[1 - loaded]);
+    send_beats(cross_index, tag_of(cross_index), 0, BEATS_IN - 2);
+    wait_loaded();
+    fork
+      u_ring.frame(8'h00, {1'b1, COMMIT_ADDRESS}, 8'h01, 1'b0, hop_back, command_back, data_back);
+      begin
+        @(negedge ring_clk);
+        wait_ring_cycles(3);
+        wait_cycles(8);
+        send_beats(cross_index, tag_of(cross_index), BEATS_IN - 1, BEATS_IN - 1);
+      end
+      begin
+        @(negedge ring_clk);
+        wait_ring_cycles(3);
+        wait_cycles(delay);
+        core_reset(RESET_CLK, cross_index);
+      end
+    join
+    committed_table = shadow_table;
+    committed_scale = shadow_scale;
+    loaded          = 1 - loaded;
+    report_first_beat();
+
+    send_beats(cross_index, tag_of(cross_index), 1, BEATS_IN - 1);
+    u_sink.expect_burst(reference[loaded], tag_of(cross_index),
+                        $sformatf("%s after a core reset %0d cycles into the hand-over",
+                                  burst_name[cross_index], delay));
+    drain();
+    wait_taken("after a core reset in the hand-over");
+  endtask
+
   task automatic run_core_reset();
-    int         first_basic;
-    int         count_basic;
-    int         first_config;
-    int         count_config;
-    int         busy;
+    int first_basic;
+    int count_basic;
+    int first_config;
+    int count_config;
+    int busy;
+    int loaded;
+    int delays [6];
     load_case("basic", first_basic, count_basic);
     load_case("config", first_config, count_config);
-    limit_cycles = 70000;
+    limit_cycles = 130000;
     if (count_config < 4) begin
       fail("the config case must hold its bursts under the alternate set");
       return;
@@ -1032,6 +1073,13 @@ module sccc_dec_tb;
     u_source.valid_percent = 5;
     send_burst(first_config + 3);
     mid_pass_reset(first_config + 2, 100, 6500);
+
+    // Resets across the configuration hand-over
+    prepare_crossing(first_config, count_config, first_config + 2, loaded);
+    delays = '{12, 24, 40, 56, 72, 96};
+    foreach (delays[n])
+      handover_reset(delays[n], loaded);
+    check_counters("after the resets in the hand-over");
   endtask
 
   // --------------------------------------------------------------------------
