@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# run_units.sh: unit benches of the SISO engines
+# engine_run.sh: unit benches of the SISO engines
 # ----------------------------------------------------------------------------
 
 # Run from the top of the repository. OUT holds the builds and the traces.
