@@ -25,7 +25,8 @@ set_case_analysis 1 [get_ports scan_en]
 # ============================================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-set_load 4  [get_ports s_axis_tready]
+# Every output carries at least the 10 fF of the shift tester.
+set_load 10 [get_ports s_axis_tready]
 set_load 20 [get_ports m_axis_t*]
 set_load 10 [get_ports ring_out_*]
 set_load 10 [get_ports scan_out*]
@@ -88,9 +89,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only, so they get twice the derate.
+# The SRAMs have a typical view only, so they get twice the derate. Their
+# setup and hold times both grow by it.
 set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
