@@ -101,7 +101,7 @@ proc place_beside {inst reference} {
     $inst setPlacementStatus PLACED
 }
 
-set lockups 0
+set latches {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set flops [order_chain [lindex $chains $index] $domains $band]
 
@@ -123,8 +123,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
             [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
             set previous_net [odb::dbNet_create $block "scan_lockup_${index}_q"]
             [$latch findITerm Q] connect $previous_net
-            $latch setDoNotTouch 1
-            incr lockups
+            lappend latches $latch
         }
         [$flop findITerm SI] connect $previous_net
         set previous_net [output_net $block [$flop findITerm QN] "scan_chain_${index}_[$flop getId]"]
@@ -162,4 +161,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "Scan stitch: [llength $chains] chains, $flop_count flops, [dict size $pairs] synchronizers, $lockups lockup latches"
+# New cells join the supply nets; the latches are then kept from repair,
+# which would otherwise take them for removable logic.
+global_connect
+foreach latch $latches {
+    $latch setDoNotTouch 1
+}
+
+puts "Scan stitch: [llength $chains] chains, $flop_count flops, [dict size $pairs] synchronizers, [llength $latches] lockup latches"
