@@ -28,8 +28,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place groute check-floorplan vt-share report-placed pin-access \
-	route-trial layout-image flow-ci clean
+.PHONY: all synth floorplan place groute check-floorplan check-floorplan-selftest vt-share \
+	report-placed pin-access route-trial layout-image flow-ci clean
 
 all: groute check-floorplan
 
@@ -71,6 +71,18 @@ groute: place
 # ============================================================================
 check-floorplan:
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the layout with u_chbuf_0 unmirrored and
+# on flow settings that route signals on M8.
+BAD = $(BUILD)/bad
+check-floorplan-selftest:
+	mkdir -p $(BAD)
+	sed 's/\(- u_chbuf_0.u_macro [a-z0-9_]* + [A-Z]* ( [0-9]* [0-9]* )\) FN/\1 N/' $(PLACED_DEF) > $(BAD)/flipped.def
+	sed 's/^export MAX_ROUTING_LAYER *= M7/export MAX_ROUTING_LAYER   = M8/' flow/config.mk > $(BAD)/config.mk
+	! DEF=$(BAD)/flipped.def FLOW_CONFIG=$(BAD)/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/check.log 2>&1
+	grep -q "FAIL  u_chbuf_0 in MY" $(BAD)/check.log
+	grep -q "FAIL  signal routing up to M7" $(BAD)/check.log
+	grep "FAIL" $(BAD)/check.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)

@@ -201,6 +201,26 @@ if {[dict size $found] == 7} {
     report [expr {[llength [lsort -unique $row_bottom]] == 1}] "the four extrinsic SRAMs stand in one row"
 }
 
+# Macros lie inside the core, on the manufacturing grid, and apart.
+set illegal {}
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]
+                      && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    set apart 1
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [box_list $box] [box_list [$other getBBox]]]} {
+            set apart 0
+        }
+    }
+    if {!$inside || !$on_grid || !$apart || ![$inst isFixed]} {
+        lappend illegal [plain_name $inst]
+    }
+}
+report [expr {[llength $illegal] == 0}] "[llength $macros] macros fixed, inside the core, on grid and apart ($illegal)"
+
 # Rows and cells keep out of the macro halo.
 set reach [expr {round($halo * $dbu) - 1}]
 set intruders 0
@@ -279,6 +299,23 @@ foreach net {VDD VSS} {
     report [expr {[llength $layers] > 0 && [llength [lsearch -all -inline -not -regexp $layers {^M[89]$}]] == 0}] \
         "$net supply pins on M8 and M9 only ($layers)"
 }
+
+# Every supply pin of every cell and macro is on its supply net.
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [$iterm getSigType]
+        if {$kind ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend open_supplies "[plain_name $inst]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report [expr {[llength $open_supplies] == 0}] \
+    "every supply pin on its supply net ([llength $open_supplies] open: [lrange $open_supplies 0 3])"
 
 # ============================================================================
 # Routing layers
