@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/sccc_dec_func.sdc",
-      "constraints/sccc_dec_shift.sdc"
+      "constraints/sccc_dec_func.sdc"
     ]
   },
   "goal": {

@@ -445,7 +445,25 @@ only in the third cycle of the reset, after the core's view of an outstanding
 offer has cleared, so a copy in flight never sees a mixed set. The minimum
 assertion of ``ring_rst_n`` is therefore 3 ``ring_clk`` cycles.
 
-10.3 Modes
+10.3 Port budgets
+-----------------
+
+Port delays count from the mean clock arrival at the registers. The symbol,
+decision and ring budgets are those of the requirements. The specification sets
+the rest as given in the following table.
+
+============================  =====  ==========  ==========  ============
+Ports                         Mode   Input       Output      Clock
+============================  =====  ==========  ==========  ============
+``ring_rst_n``                func   10 ns                   ``ring_clk``
+``scan_in``, ``scan_out``     func   250 ps      250 ps      both
+every port                    shift  2 ns        2 ns        both
+============================  =====  ==========  ==========  ============
+
+``rst_n`` is asynchronous and has no budget. Its path to the synchronizer is
+bounded to one ``clk`` period. ``scan_en`` is held by case analysis in each mode.
+
+10.4 Modes
 ----------
 
 =======  ==========================================================
