@@ -16,7 +16,13 @@ NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
 FLOW_WORK     = $(CURDIR)/$(BUILD)
 RESULTS       = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 PLACED_DEF    = $(BUILD)/$(DESIGN)_placed.def
+CTS_DEF       = $(BUILD)/$(DESIGN)_cts.def
 ROUTED_DEF    = $(BUILD)/$(DESIGN)_groute.def
+DETAILED_DEF  = $(BUILD)/$(DESIGN)_route.def
+FINAL_DEF     = $(RESULTS)/6_final.def
+FINAL_GDS     = $(RESULTS)/6_final.gds
+NUM_CORES    ?= 4
+SIGNOFF_OUT   = build/signoff_full
 
 # The flow starts from the synthesized netlist, staged as its own synthesis
 # result; -o keeps it from synthesizing again.
@@ -25,10 +31,11 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
-	NUM_CORES=4 \
+	NUM_CORES=$(NUM_CORES) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place groute check-floorplan check-floorplan-selftest vt-share \
+.PHONY: all synth floorplan place cts groute route final gds signoff clock-report \
+	check-floorplan check-floorplan-selftest vt-share \
 	report-placed pin-access route-trial layout-image flow-ci clean
 
 all: groute check-floorplan
@@ -45,8 +52,15 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)|FLOW-040" $(SYNTH_DIR)/synth.log
 
-# A new netlist or flow setting clears the earlier layout.
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(wildcard flow/*)
+# A new netlist, or a new setting of the floorplan or placement, clears the
+# earlier layout. Hooks of later stages clear only the stages from theirs on.
+PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
+	flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
+CTS_HOOKS   = flow/clock_tree.tcl flow/clock_tree_repair.tcl
+ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
+FINAL_HOOKS = $(wildcard flow/final_*.tcl)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(PLACE_HOOKS)
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $@
@@ -62,9 +76,44 @@ place: $(RESULTS)/1_2_yosys.v
 	$(FLOW) place
 	ODB=$(RESULTS)/3_place.odb DEF=$(PLACED_DEF) $(PNR_RUN) scripts/export_def.tcl
 
-groute: place
+$(BUILD)/cts.hooks: $(CTS_HOOKS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(BUILD)/route.hooks: $(ROUTE_HOOKS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(BUILD)/final.hooks: $(FINAL_HOOKS)
+	rm -f $(RESULTS)/6_*
+	touch $@
+
+cts: place $(BUILD)/cts.hooks
+	$(FLOW) cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$(CTS_DEF) $(PNR_RUN) scripts/export_def.tcl
+
+groute: cts $(BUILD)/route.hooks
 	$(FLOW) grt
 	ODB=$(RESULTS)/5_1_grt.odb DEF=$(ROUTED_DEF) $(PNR_RUN) scripts/export_def.tcl
+
+# Detailed routing, antenna repair and fill cells.
+route: groute
+	$(FLOW) route
+	ODB=$(RESULTS)/5_route.odb DEF=$(DETAILED_DEF) $(PNR_RUN) scripts/export_def.tcl
+
+# Metal fill, final report, final DEF and netlist, and the merged GDS.
+final: route $(BUILD)/final.hooks
+	$(FLOW) finish
+
+gds: final
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# One whole run takes about 20 minutes and up to 36 GB at this size: never
+# start two side by side.
+signoff: final clock-report
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
 # ============================================================================
 # Checks and figures
@@ -86,6 +135,13 @@ check-floorplan-selftest:
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)
+
+# Skew, insertion delay and clock-pin slew of the routed layout, at every
+# corner and mode.
+clock-report:
+	DEF=$(FINAL_DEF) SPEF_DIR=$(BUILD)/clock_report $(PNR_RUN) scripts/clock_report.tcl \
+		> $(BUILD)/clock_report.log 2>&1 || (tail -20 $(BUILD)/clock_report.log; exit 1)
+	grep -E "^(clock|FAIL|PASS)" $(BUILD)/clock_report.log
 
 report-placed:
 	for mode in func shift; do \

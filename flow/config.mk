@@ -53,8 +53,27 @@ export IO_PLACER_V                   = M5 M7
 export PLACE_DENSITY       = 0.62
 
 # ============================================================================
-# Clock tree and routing
+# Clock tree
 # ============================================================================
-export HOLD_SLACK_MARGIN   = 20
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M7
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_repair.tcl
+export CTS_ARGS               = -max_skew 30
+
+# Repair waits for the hook, which reads the SDC again once the tree exists.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC_FILE       = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN      = 5
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_fill.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_supply.tcl

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# final_supply.tcl: M8 and M9 resistance for the final drop analysis
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl: routing capacity by layer
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Layer adjustments
+# ============================================================================
+# Horizontal wires between the tiles and the column can cross the
+# channel-buffer walls only on M6, because the walls block M1 to M4 and M5
+# and M7 run north-south. M6 therefore keeps more of its tracks.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.25
