@@ -137,11 +137,15 @@ vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)
 
 # Skew, insertion delay and clock-pin slew of the routed layout, at every
-# corner and mode.
+# corner and mode; fails where the SDC sets a clock slew limit that is over.
+CLOCK_REPORT = $(BUILD)/clock_report
 clock-report:
-	DEF=$(FINAL_DEF) SPEF_DIR=$(BUILD)/clock_report $(PNR_RUN) scripts/clock_report.tcl \
-		> $(BUILD)/clock_report.log 2>&1 || (tail -20 $(BUILD)/clock_report.log; exit 1)
-	grep -E "^(clock|FAIL|PASS)" $(BUILD)/clock_report.log
+	mkdir -p $(CLOCK_REPORT)
+	status=0; for mode in func shift; do for corner in slow typical fast; do \
+		DEF=$(FINAL_DEF) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl \
+			> $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
+		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \
+	done; done; exit $$status
 
 report-placed:
 	for mode in func shift; do \
@@ -159,8 +163,10 @@ route-trial:
 	mkdir -p $(BUILD)/trial
 	ODB=$(RESULTS)/5_1_grt.odb REPORT_DIR=$(BUILD)/trial $(PNR_RUN) scripts/macro_route_trial.tcl
 
+# The routed layout once it exists, else the placed one.
+IMAGE_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CURDIR)/$(PLACED_DEF))
 layout-image:
-	DEF=$(CURDIR)/$(PLACED_DEF) IMAGE=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(IMAGE_DEF) IMAGE=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD)/layout_full.png -resize 800x -colors 16 doc/layout.png
 
