@@ -21,6 +21,12 @@ HIGH = 6.0
 AMPLITUDE = 32
 SATURATED = 127
 ALTERNATE_TABLE = (4, 3, 3, 2, 2, 1, 1, 0)
+ALTERNATE_SCALE = 10
+
+# With the default, alternate and scale-16 sets, entries of 12 to 15 and
+# scale 7 give every table and scale bit both values.
+THIRD_TABLE = (12, 13, 13, 14, 14, 14, 15, 15)
+THIRD_SCALE = 7
 
 # ----------------------------------------------------------------------------
 # Case definitions
@@ -60,11 +66,15 @@ def case_list():
 
     cases.append(('saturated', 'All-zero and all-one information, noiseless, '
                   'amplitude 127, so the inner extrinsics saturate and the '
-                  'outer a-priori clip holds the compare bound.',
+                  'outer a-priori clip holds the compare bound. The third '
+                  'burst is turned by 45 degrees, so that I and Q are large '
+                  'together and the channel LLR reaches its clip.',
                   [burst(0x0300, 3001, None, amplitude=SATURATED,
                          info=[0] * model.INFO_BITS, note='all zero'),
                    burst(0x0301, 3002, None, amplitude=SATURATED,
-                         info=[1] * model.INFO_BITS, note='all one')]))
+                         info=[1] * model.INFO_BITS, note='all one'),
+                   burst(0x0302, 3003, MODERATE, 45.0, amplitude=SATURATED,
+                         note='channel LLR clip')]))
 
     phases = random_phases(4000, 6, 30.0)
     cases.append(('workload', 'Six bursts back to back at moderate SNR with '
@@ -74,14 +84,22 @@ def case_list():
 
     cases.append(('config', 'Bursts near the threshold, so that the '
                   'configuration changes the decisions. Each burst line '
-                  'gives the set it must be decoded with.',
+                  'gives the set it must be decoded with. Burst 5 repeats '
+                  'the samples of burst 1 under the alternate set, so a '
+                  'burst that meets a commit can be checked against either '
+                  'whole set. Burst 6 runs under a third set, and across '
+                  'the case every table and scale bit takes both values.',
                   [burst(0x0500, 5001, 1.6, 5.0),
                    burst(0x0501, 5002, 1.6, -5.0),
                    burst(0x0502, 5003, 1.6, 5.0, table=ALTERNATE_TABLE,
-                         scale=10),
+                         scale=ALTERNATE_SCALE),
                    burst(0x0503, 5004, 1.6, -5.0, table=ALTERNATE_TABLE,
-                         scale=10),
-                   burst(0x0504, 5005, 1.6, 0.0, scale=16)]))
+                         scale=ALTERNATE_SCALE),
+                   burst(0x0504, 5005, 1.6, 0.0, scale=16),
+                   burst(0x0505, 5002, 1.6, -5.0, table=ALTERNATE_TABLE,
+                         scale=ALTERNATE_SCALE, note='burst 1 again'),
+                   burst(0x0506, 5007, 1.6, 0.0, table=THIRD_TABLE,
+                         scale=THIRD_SCALE, note='third set')]))
 
     cases.append(('noisy', 'Three bursts at low SNR that leave bit errors, '
                   'so the comparison covers undecided soft values.',
@@ -100,13 +118,38 @@ def case_list():
 # Generation
 # ----------------------------------------------------------------------------
 
+def clipped_llrs(samples, phase_words):
+    """Channel LLRs of one inner pass beyond the clip, above and below."""
+    counts = [0, 0]
+    for j, (sample_i, sample_q) in enumerate(samples):
+        weights = model.unpack_phase_word(phase_words[j // model.SUBWINDOW])[0]
+        y = model.projections(*model.derotate(sample_i, sample_q, j))
+        zero = max(y[h] - weights[h] for h in range(4))
+        one = max(-y[h] - weights[h] for h in range(4))
+        halved = (zero - one) >> 1
+        if halved > model.LLR_LIMIT:
+            counts[0] += 1
+        elif halved < -model.LLR_LIMIT:
+            counts[1] += 1
+    return counts
+
+
 def build_burst(spec):
     info, samples = model.transmit(spec['seed'], spec['amplitude'],
                                    spec['ebn0'], spec['phase_start'],
                                    spec['phase_end'], spec['info'])
     config = model.Config(spec['table'], spec['scale'])
     monitor = model.BoundMonitor()
-    state = model.run_burst(samples, config, monitor)
+    clipped = [0, 0]
+
+    # The phase word of an inner pass holds the weights that the pass used
+    def count_clips(iteration, kind, state):
+        if kind == 'inner':
+            counts = clipped_llrs(samples, state['phase'])
+            clipped[0] += counts[0]
+            clipped[1] += counts[1]
+
+    state = model.run_burst(samples, config, monitor, observer=count_clips)
     decisions = state['decisions']
     errors = sum(1 for sent, got in zip(info, decisions) if sent != got)
     weights = [model.unpack_phase_word(word)[0] for word in state['phase']]
@@ -114,7 +157,7 @@ def build_burst(spec):
                     for h in range(4)]
     return {'spec': spec, 'info': info, 'samples': samples,
             'decisions': decisions, 'errors': errors, 'monitor': monitor,
-            'mean_weights': mean_weights}
+            'mean_weights': mean_weights, 'clipped': clipped}
 
 
 def write_lines(path, values, digits):
@@ -151,7 +194,7 @@ def other_config_differences(result):
     spec = result['spec']
     if spec['table'] == model.DEFAULT_TABLE and \
             spec['scale'] == model.DEFAULT_SCALE:
-        config = model.Config(ALTERNATE_TABLE, 10)
+        config = model.Config(ALTERNATE_TABLE, ALTERNATE_SCALE)
     else:
         config = model.Config()
     decisions = model.decode_burst(result['samples'], config)
@@ -307,13 +350,29 @@ def readme_text(cases, extras):
     out.append(table_text(['Engine', 'Candidate', 'Bound', 'Spread',
                            'Bound'], rows))
     out.append('')
-    out += ['5. Sensitivity', '--------------', '']
+    out += ['5. Channel LLR clip', '-------------------', '']
+    out.append(paragraph(
+        'The channel LLR is saturated to +/-%d (specification, section '
+        '4.3). The table below counts the channel LLRs of each '
+        '``saturated`` burst whose halved difference lies beyond that '
+        'limit, over its eight inner passes of 2,048 symbols each. Along '
+        'one axis the halved difference stays within the limit, and at '
+        'amplitude 127 and 45 degrees it reaches at most 107 in magnitude '
+        'without noise, so the third burst reaches the clip through its '
+        'noise.'
+        % model.LLR_LIMIT))
+    out.append('')
+    rows = [[index, result['clipped'][0], result['clipped'][1]]
+            for index, result in enumerate(extras['clip'])]
+    out.append(table_text(['Burst', 'Above +127', 'Below -127'], rows))
+    out.append('')
+    out += ['6. Sensitivity', '--------------', '']
     out.append(paragraph(
         'A ``config`` burst decoded with the wrong set gives different '
         'decisions, so the comparison shows which set the decoder used. '
-        'The default bursts were decoded with table %s and scale 10 for '
+        'The default bursts were decoded with table %s and scale %d for '
         'this count, the others with the default set.'
-        % ','.join(map(str, ALTERNATE_TABLE))))
+        % (','.join(map(str, ALTERNATE_TABLE)), ALTERNATE_SCALE)))
     out.append('')
     rows = [[index, count] for index, count in enumerate(extras['config'])]
     out.append(table_text(['Burst', 'Decisions that differ'], rows))
@@ -348,7 +407,8 @@ def generate(directory, verbose):
                 name, ' '.join(str(r['errors']) for r in results)))
 
     results = dict((name, results) for name, _, results in cases)
-    extras = {'bound': [], 'config': [], 'phase': results['phase']}
+    extras = {'bound': [], 'config': [], 'phase': results['phase'],
+              'clip': results['saturated']}
     for result in results['saturated']:
         unclipped, errors = unclipped_bound(result, False)
         exact, _ = unclipped_bound(result, True)
