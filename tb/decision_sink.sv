@@ -34,7 +34,6 @@ module decision_sink (
   int          beat          = 0;
   logic [BITS-1:0] received  = '0;
   longint      done_cycle [$];
-  logic [BITS-1:0] results [$];
   int          chosen [$];
 
   logic        stalled      = 1'b0;
@@ -77,15 +76,6 @@ module decision_sink (
     expected_first.push_back(first);
     expected_second.push_back(second);
     expected_choices.push_back(2);
-    expected_tag.push_back(tag);
-    expected_name.push_back(name);
-  endtask
-
-  // Any decisions, with the tag and framing checked
-  task automatic expect_any(input logic [15:0] tag, input string name);
-    expected_first.push_back('0);
-    expected_second.push_back('0);
-    expected_choices.push_back(0);
     expected_tag.push_back(tag);
     expected_name.push_back(name);
   endtask
@@ -160,19 +150,16 @@ module decision_sink (
       end
     end
     else
-      chosen.push_back(expected_choices[0] == 1 ? 0 : -1);
+      chosen.push_back(0);
     if (expected_choices[0] == 2 && chosen[$] == 1)
       $display("cycle %0d: burst %s checked, decoded with the new set", cycle, name);
     else if (expected_choices[0] == 2)
       $display("cycle %0d: burst %s checked, decoded with the old set", cycle, name);
-    else if (expected_choices[0] == 0)
-      $display("cycle %0d: burst %s taken, tag and framing checked", cycle, name);
     else
       $display("cycle %0d: burst %s checked", cycle, name);
 
     checked++;
     done_cycle.push_back(cycle);
-    results.push_back(received);
     void'(expected_first.pop_front());
     void'(expected_second.pop_front());
     void'(expected_choices.pop_front());

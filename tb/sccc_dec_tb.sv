@@ -640,12 +640,9 @@ module sccc_dec_tb;
   logic [4:0]    set_scale [2];
   logic [1023:0] reference [2];
 
-  // Takes a burst that the case gives under both sets. Where the case has
-  // none, a default burst is decoded once under the alternate set with
-  // nothing else in flight, and that result stands in for the model's. The
-  // set then loaded is returned.
-  task automatic prepare_crossing(input int first, input int count, input int alternate,
-                                  output int loaded);
+  // Takes a burst that the case gives under the default set and under
+  // another set from the same samples, and returns the set then loaded.
+  task automatic prepare_crossing(input int first, input int count, output int loaded);
     cross_index  = -1;
     set_table[0] = DEFAULT_TABLE;
     set_scale[0] = DEFAULT_SCALE;
@@ -660,28 +657,15 @@ module sccc_dec_tb;
           reference[0] = decisions_of(a);
           reference[1] = decisions_of(b);
         end
+    if (cross_index < 0) begin
+      fail("the case gives no burst under two sets");
+      finish_run();
+    end
+    if (reference[1] === reference[0])
+      fail("both sets give the same decisions, so a mixture cannot be seen");
     drain();
     wait_taken("before the set change");
     loaded = committed_table === DEFAULT_TABLE && committed_scale === DEFAULT_SCALE ? 0 : 1;
-    if (cross_index >= 0)
-      return;
-
-    cross_index  = first;
-    set_table[1] = table_of(alternate);
-    set_scale[1] = scale_of(alternate);
-    reference[0] = decisions_of(first);
-    $display("note: the case gives no burst under both sets, so %s under the set of %s is decoded once alone and taken as the second set",
-             burst_name[first], burst_name[alternate]);
-    write_shadow(set_table[1], set_scale[1]);
-    commit(1'b1);
-    send_burst(cross_index);
-    u_sink.expect_any(tag_of(cross_index), {burst_name[cross_index], " under the alternate set"});
-    drain();
-    reference[1] = u_sink.results[$];
-    if (reference[1] === reference[0])
-      fail("both sets give the same decisions, so a mixture cannot be seen");
-    wait_taken("after the alternate set");
-    loaded = 1;
   endtask
 
   // Commits the shadow set while the crossing burst starts. The last beat is
@@ -724,9 +708,9 @@ module sccc_dec_tb;
     int loaded;
     int offsets [8];
     load_case("config", first, count);
-    limit_cycles = 9000 * (count + 18);
-    if (count < 5) begin
-      fail("the config case must hold five bursts");
+    limit_cycles = 9000 * (count + 16);
+    if (count < 7) begin
+      fail("the config case must hold seven bursts");
       return;
     end
     power_up(1'b0);
@@ -748,8 +732,9 @@ module sccc_dec_tb;
     run_burst(first + 2);
     run_burst(first + 3);
     run_burst(first + 4);
+    run_burst(first + 6);
     drain();
-    wait_taken("after the scale-16 burst");
+    wait_taken("after the third set");
 
     // A commit during an offer is ignored, and shadow writes leave the offer
     write_shadow(DEFAULT_TABLE, DEFAULT_SCALE);
@@ -768,7 +753,7 @@ module sccc_dec_tb;
     check_status(LOADED, ALL_STATUS, "after clearing REJECTED");
 
     // Commit while a burst starts, in both directions
-    prepare_crossing(first, count, first + 2, loaded);
+    prepare_crossing(first, count, loaded);
     offsets = '{-24, -10, -5, -2, 0, 2, 5, 16};
     foreach (offsets[n]) begin
       write_shadow(set_table[1 - loaded], set_scale[1 - loaded]);
@@ -1075,7 +1060,7 @@ module sccc_dec_tb;
     mid_pass_reset(first_config + 2, 100, 6500);
 
     // Resets across the configuration hand-over
-    prepare_crossing(first_config, count_config, first_config + 2, loaded);
+    prepare_crossing(first_config, count_config, loaded);
     delays = '{12, 24, 40, 56, 72, 96};
     foreach (delays[n])
       handover_reset(delays[n], loaded);
@@ -1154,9 +1139,7 @@ module sccc_dec_tb;
     check_registers("after a reset carrying a frame");
 
     run_burst(first_basic);
-    prepare_crossing(first_config, count_config, first_config + 2, loaded);
-    if (loaded != 0)
-      run_burst(first_basic + 1);
+    prepare_crossing(first_config, count_config, loaded);
     u_sink.ready_percent = 10;
     for (int start = 0; start < trials; start++)
       ring_reset_trial(start, first_basic + start % count_basic);
