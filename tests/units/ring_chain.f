@@ -1,0 +1,6 @@
+rtl/sccc_pkg.sv
+rtl/sccc_sync.sv
+rtl/sccc_reset_sync.sv
+rtl/sccc_ring_node.sv
+rtl/sccc_config_capture.sv
+rtl/sccc_status_counters.sv
