@@ -11,9 +11,12 @@ foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
 }
 read_def $::env(DEF)
 
-# Cells, macros and regions only; the supply grid would hide them.
+# Cells, macros and regions only; the supply grid and the wires would hide
+# them.
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
+# Fillers would cover a routed layout's rows.
+lappend options -display_option [list {Instances/Physical/Fill cell} false]
 save_image -resolution 0.25 {*}$options $::env(IMAGE)

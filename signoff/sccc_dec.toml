@@ -41,6 +41,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# Lockup latch of the scan stitch
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the layout flow puts a lockup latch where a scan chain passes from ring_clk to clk"
+
 # Port budgets that the specification sets beyond the locked ones
 # (specification 10.3)
 [[timing.port]]

@@ -1,0 +1,22 @@
+Layout runs
+===========
+
+The table lists the layout runs that decided something, with the stage
+that each reached. Slack is at SS in the functional mode; hold is the
+worst over all corners. Flow figures are the layout tool's estimates,
+sign-off figures come from extracted parasitics. Area is the standard-cell
+area without fillers, taps and macros.
+
+=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
+Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow   DRC    Area (um2)
+=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
+1      2026-12-25  616ce28  placement      -7.7       -7.7    n/a       n/a        n/a    12,868
+2      2026-12-25  616ce28  global route   +25.0      0       +20.0     174        n/a    14,321
+3      2026-12-25  6d5e344  clock tree     +23.7      0       +6.6      n/a        n/a    13,600
+4      2026-12-25  6d5e344  global route   +16.2      0       met       0          n/a    13,709
+5      2026-12-25  6d5e344  final (flow)   +26.6      0       met       0          0      13,709
+6      2026-12-25  b037d54  sign-off       +35.6      0       +6.2      0          0      13,709
+=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
+
+Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
+are described in the records of the clock tree and of the first sign-off.
