@@ -142,7 +142,8 @@ CLOCK_REPORT = $(BUILD)/clock_report
 clock-report:
 	mkdir -p $(CLOCK_REPORT)
 	status=0; for mode in func shift; do for corner in slow typical fast; do \
-		DEF=$(FINAL_DEF) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl \
+		DEF=$(FINAL_DEF) MODE=$$mode CORNER=$$corner SPEF=$(CLOCK_REPORT)/$$mode.$$corner.spef \
+			$(PNR_RUN) scripts/clock_report.tcl \
 			> $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
 		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status

@@ -2,8 +2,9 @@
 # clock_report.tcl: clock skew, insertion delay and pin slew
 # ----------------------------------------------------------------------------
 # Reads DEF (a routed layout), MODE and CORNER (slow, typical or fast), and
-# the mode's SDC from CLOCK_SDC_DIR, constraints/ by default. One mode and
-# one corner a session, as sign-off times them.
+# the mode's SDC from CLOCK_SDC_DIR, constraints/ by default, and writes the
+# extracted parasitics to SPEF. One mode and one corner a session, as
+# sign-off times them.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_dir  [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "constraints"}]
 set mode     $::env(MODE)
@@ -37,7 +38,9 @@ set sdc $sdc_dir/sccc_dec_$mode.sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
 
 # ============================================================================
 # Clock network
