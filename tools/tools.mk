@@ -15,3 +15,9 @@ SYNTH_ENV       = TMPDIR=/tmp
 # The layout flow takes OpenROAD's command line and Tcl.
 PNR_EXE         = /usr/local/bin/laypnr
 PNR_RUN         = $(PNR_EXE) -no_init -exit
+
+# ============================================================================
+# Simulation
+# ============================================================================
+# Zero-delay gate-level run, called with a file list and the top module.
+SCAN_SIM        = tools/scan_sim
