@@ -148,6 +148,40 @@ clock-report:
 		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
 
+# Shift of a pattern through every scan chain of the routed netlist.
+SCAN          = build/scan
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SHIFT    = python3 scripts/scan_shift.py --simulator $(SCAN_SIM)
+
+.PHONY: scan-check scan-check-selftest
+scan-check:
+	$(SCAN_SHIFT) --out $(SCAN) $(SCAN_NETLIST)
+
+# The check must fail on four broken copies of the netlist: the lockup
+# latch replaced by a buffer, scan_in[1] and scan_in[2] crossed, chain 0 cut
+# behind the lockup latch, and scan_en held low. The last one passes the
+# trace and is caught by the simulation alone.
+BROKEN = $(SCAN)/broken
+scan-check-selftest:
+	mkdir -p $(BROKEN)
+	sed '/ scan_lockup_0 (/,/;/{s/DLLx1_ASAP7_75t_[A-Z]*/BUFx2_ASAP7_75t_R/; s/\.CLK([^)]*),//; s/\.D(/.A(/; s/\.Q(/.Y(/}' \
+		$(SCAN_NETLIST) > $(BROKEN)/bypassed.v
+	sed 's/(scan_in\[1\])/(scan_in[x])/; s/(scan_in\[2\])/(scan_in[1])/; s/(scan_in\[x\])/(scan_in[2])/' \
+		$(SCAN_NETLIST) > $(BROKEN)/crossed.v
+	sed 's/\.SI(scan_lockup_0_q)/.SI()/' $(SCAN_NETLIST) > $(BROKEN)/cut.v
+	sed "s/(scan_en)/(1'b0)/" $(SCAN_NETLIST) > $(BROKEN)/unenabled.v
+	for copy in bypassed crossed cut unenabled; do \
+		! $(SCAN_SHIFT) --out $(BROKEN)/$$copy $(BROKEN)/$$copy.v > $(BROKEN)/$$copy.log 2>&1 || exit 1; \
+	done
+	grep -q "FAIL  chain 0 passes from ring_clk to clk" $(BROKEN)/bypassed.log
+	grep -q "FAIL  chain 0: " $(BROKEN)/bypassed.log
+	grep -q "FAIL  chain 1 ends at scan_out\[2\]" $(BROKEN)/crossed.log
+	grep -q "scan_out\[1\] follows scan_in\[2\]" $(BROKEN)/crossed.log
+	grep -q "FAIL  chain 0 breaks after" $(BROKEN)/cut.log
+	grep -q "FAIL  scan_out\[0\] is x" $(BROKEN)/cut.log
+	grep -q "FAIL  scan shift: 0 of 6 chains shift correctly, 0 faults in the trace" $(BROKEN)/unenabled.log
+	grep "FAIL  scan shift" $(BROKEN)/*.log
+
 report-placed:
 	for mode in func shift; do \
 		ODB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN)_$$mode.sdc \
