@@ -65,3 +65,32 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings (specification 9 and 10.2)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.offer"]
+reason = "offer level of the configuration hand-over, into the two-flop synchronizer u_config.u_offer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.ack", "u_config.loaded", "u_config.rst"]
+reason = "acknowledge, loaded flag and core-reset flag of the hand-over, each into a two-flop synchronizer of the ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status.bursts_gray", "u_status.malformed_gray"]
+reason = "status counters kept in Gray code, so one bit changes per increment, each bit into a two-flop synchronizer of the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.committed_table", "u_ring.committed_scale"]
+to     = ["u_config.active_table", "u_config.active_scale"]
+reason = "the committed set stays frozen while the offer or its acknowledge is high, and the core copies it only under the synchronized offer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset into its two-flop synchronizer"
