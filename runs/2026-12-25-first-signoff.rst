@@ -88,7 +88,9 @@ while their request is synchronized. The entries and their reasons belong
 with the crossing design and stand in the open items.
 
 ``record``: the project had no record of its sign-off figures. A second
-run with ``--record`` writes it.
+whole run with ``--record`` (commit 71d606d) wrote it. That run passed
+every check but the crossings, with the same slack, area and wire length
+as the first.
 
 4. Not run or not judged
 ------------------------

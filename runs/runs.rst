@@ -16,7 +16,10 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 4      2026-12-25  6d5e344  global route   +16.2      0       met       0          n/a    13,709
 5      2026-12-25  6d5e344  final (flow)   +26.6      0       met       0          0      13,709
 6      2026-12-25  b037d54  sign-off       +35.6      0       +6.2      0          0      13,709
+7      2026-12-25  71d606d  sign-off       +35.6      0       +6.2      0          0      13,709
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
 are described in the records of the clock tree and of the first sign-off.
+Run 7 repeated the sign-off with the lockup latch allowed and wrote the
+figure record (``runs/signoff.csv``). Only the crossings failed.
