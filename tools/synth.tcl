@@ -54,10 +54,13 @@ set_clock_gating -auto -cells ICGx1_ASAP7_75t_R
 # ============================================================================
 # Build and write
 # ============================================================================
-synthesize -effort medium
+# The stages and hints guide the equivalence check and leave the netlist as
+# it is. The hints tell the check which clock gates stand for enables.
+synthesize -effort medium -stages $output_dir/hints
 
 report_results
 report_cell_usage > $output_dir/cells.rpt
 report_checks -path_count 5 > $output_dir/timing.rpt
 report_memories > $output_dir/memories.rpt
 write_netlist -flat -paths $output_dir/sccc_dec.v
+write_hints $output_dir/hints
