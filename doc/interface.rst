@@ -114,22 +114,25 @@ Address    Name           Bits  Default   Function
 0x00-0x07  ``TABLEn``     3:0   table     shadow correction entry ``n``, read and write
 0x08       ``SCALE``      4:0   12        shadow extrinsic scale in sixteenths, read and write
 0x09       ``COMMIT``     --    --        write commits the shadow set, reads 0
-0x0A       ``STATUS``     3:0   0         status, write 1 to bit 2 to clear it
+0x0A       ``STATUS``     3:0   note      status, write 1 to bit 2 to clear it
 0x10-0x17  ``CTABLEn``    3:0   table     committed correction entry ``n``, read only
 0x18       ``CSCALE``     4:0   12        committed extrinsic scale, read only
 0x20       ``BURSTS``     7:0   0         bursts decoded, modulo 256, read only
 0x21       ``MALFORMED``  7:0   0         bursts discarded for framing, modulo 256, read only
 =========  =============  ====  ========  ===============================================
 
-The default table is 3, 2, 2, 1, 1, 1, 0, 0 for entries 0 to 7.
+The default table is 3, 2, 2, 1, 1, 1, 0, 0 for entries 0 to 7. ``STATUS``
+reads 0x1 (``PENDING``) right after a ring reset and 0x2 (``LOADED``) once the
+core has taken the default set. A ring reset leaves ``BURSTS`` and ``MALFORMED``,
+which count in the core.
 
 Unused bits read as 0. ``STATUS`` holds:
 
 =====  ==============  =============================================================
 Bit    Name            Meaning
 =====  ==============  =============================================================
-0      ``PENDING``     an offer of the committed set is outstanding
-1      ``LOADED``      the core holds the committed set (core has copied it and is out of reset)
+0      ``PENDING``     an offer is outstanding, from the commit until the core's acknowledge has dropped
+1      ``LOADED``      the core holds the committed set and no offer is outstanding
 2      ``REJECTED``    sticky: a commit arrived while an offer was outstanding and was ignored
 3      ``CORE_RESET``  the core is in reset
 =====  ==============  =============================================================
@@ -139,11 +142,14 @@ Bit    Name            Meaning
 
 The committed set reaches the core by a four-phase handshake. A commit write
 while no offer is outstanding copies the shadow set into the committed set and
-raises the offer. The core copies the committed set at its next burst start and
-acknowledges. The node then drops the offer, and the core drops its
+raises the offer. The core copies the committed set at its next burst start, or
+at once while no burst is in decode, and acknowledges. The node then drops the offer, and the core drops its
 acknowledge. The committed set is frozen from the commit until the acknowledge
-has dropped. A commit in that interval is ignored and sets ``REJECTED``. Shadow
-writes are always accepted and never disturb an outstanding offer.
+has dropped, which is the time ``PENDING`` is high. A commit in that interval is
+ignored and sets ``REJECTED``, and a commit while ``PENDING`` is low is always
+taken. Shadow writes are always accepted and never disturb an outstanding offer.
+After a ring reset the node offers the default set in the first ``ring_clk``
+cycle, so a master waits for ``PENDING`` to fall before its first commit.
 
 The outcome where requests meet is as follows.
 

@@ -399,7 +399,8 @@ The correction table, the extrinsic scale and the status counters are reached
 over the register ring (the integration notes of this design give the ring
 protocol and the register map). Ring writes go to shadow registers. A commit
 write copies the shadow set into the committed set and offers it to the core,
-which takes it at the next burst start. The committed set is frozen from the
+which takes it at the next burst start, or at once while no burst is in
+decode. The committed set is frozen from the
 commit until the core has acknowledged its copy, so every burst decodes with one
 whole set. A commit that arrives while an offer is outstanding is ignored and
 flagged in the status register.
@@ -440,7 +441,7 @@ the ring inputs, with no synchronizer, so the node takes a beat in the first
 ``ring_clk`` cycle after its release. While it is low the node ignores
 ``ring_in_valid`` and holds ``ring_out_valid`` low. A ring reset alone returns
 the shadow and committed sets to the defaults and then offers the default set to
-the core, which takes it at its next burst start. The committed set changes
+the core, which takes it at its next burst start, or at once when idle. The committed set changes
 only in the third cycle of the reset, after the core's view of an outstanding
 offer has cleared, so a copy in flight never sees a mixed set. The minimum
 assertion of ``ring_rst_n`` is therefore 3 ``ring_clk`` cycles.

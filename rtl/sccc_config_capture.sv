@@ -8,6 +8,7 @@ module sccc_config_capture
   input  logic                   clk,
   input  logic                   core_rst,
   input  logic                   burst_start,
+  input  logic                   idle,
   input  logic                   offer,
   input  logic [8*CORR_BITS-1:0] committed_table,
   input  logic [SCALE_BITS-1:0]  committed_scale,
@@ -37,8 +38,10 @@ module sccc_config_capture
   );
 
   // The committed set is ring-domain data, held by the node while the offer
-  // or the acknowledge is high, so it is copied only under offer_sync.
-  assign take = burst_start && offer_sync && !ack;
+  // or the acknowledge is high, so it is copied only under offer_sync. It is
+  // taken at a burst start, or at once while no burst is in decode, so that a
+  // set committed before the first burst is in force for it.
+  assign take = (burst_start || idle) && offer_sync && !ack;
 
   // Copy and acknowledge
   always_ff @(posedge clk) begin

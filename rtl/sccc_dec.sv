@@ -57,6 +57,7 @@ module sccc_dec
   logic [7:0]             bursts_gray;
   logic [7:0]             malformed_gray;
   logic                   burst_start;
+  logic                   decoder_idle;
   logic                   burst_done;
   logic                   malformed;
 
@@ -88,6 +89,7 @@ module sccc_dec
     .clk             (clk),
     .core_rst        (core_rst),
     .burst_start     (burst_start),
+    .idle            (decoder_idle),
     .offer           (offer),
     .committed_table (committed_table),
     .committed_scale (committed_scale),
@@ -187,6 +189,7 @@ module sccc_dec
     .decode_half        (decode_half),
     .release_half       (release_half),
     .burst_start        (burst_start),
+    .idle               (decoder_idle),
     .burst_done         (burst_done),
     .burst_tag          (burst_tag),
     .decision_busy      (decision_busy),

@@ -232,7 +232,7 @@ module sccc_ring_node
   logic [7:0] read_value;
   logic       read_hit;
 
-  assign pending = offer || offer_due;
+  assign pending = outstanding || offer_due;
   assign status  = {core_reset_sync, rejected, loaded_sync && !pending, pending};
 
   always_comb begin

@@ -16,6 +16,7 @@ module sccc_sequencer
 
   // Burst events
   output logic                     burst_start,
+  output logic                     idle,
   output logic                     burst_done,
   output logic [TAG_BITS-1:0]      burst_tag,
   input  logic                     decision_busy,
@@ -58,6 +59,9 @@ module sccc_sequencer
   } state_t;
 
   logic rst;
+
+  // No burst in decode: the configuration may be taken at once
+  assign idle = state == IDLE;
 
   // Local reset
   always_ff @(posedge clk) begin
