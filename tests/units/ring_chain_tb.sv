@@ -88,6 +88,7 @@ module ring_chain_tb;
       .clk             (clk),
       .core_rst        (core_rst),
       .burst_start     (burst_start[n]),
+      .idle            (1'b0),
       .offer           (offer),
       .committed_table (committed_table),
       .committed_scale (committed_scale),

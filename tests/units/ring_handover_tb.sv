@@ -50,6 +50,7 @@ module ring_handover_tb;
   logic [31:0] active_table;
   logic [4:0]  active_scale;
   logic        burst_start;
+  logic        core_idle = 1'b0;
 
   sccc_reset_sync u_reset (
     .clk      (clk),
@@ -79,6 +80,7 @@ module ring_handover_tb;
     .clk             (clk),
     .core_rst        (core_rst),
     .burst_start     (burst_start),
+    .idle            (core_idle),
     .offer           (offer),
     .committed_table (committed_table),
     .committed_scale (committed_scale),
@@ -143,12 +145,14 @@ module ring_handover_tb;
   // Every copy the core makes is the whole set of the latest offer
   logic    ack_before   = 1'b0;
   logic    burst_before = 1'b0;
+  logic    idle_before  = 1'b0;
   logic    rst_before   = 1'b0;
   config_t active_before;
 
   // Burst start and reset as sampled by the edge
   always @(posedge clk) begin
     burst_before = burst_start;
+    idle_before  = core_idle;
     rst_before   = u_config.rst;
   end
 
@@ -161,8 +165,8 @@ module ring_handover_tb;
       end
     end
     if (checks_on && {active_scale, active_table} !== active_before && !burst_before
-        && !rst_before) begin
-      fail("active_stable", "active set changed without a burst start or reset");
+        && !idle_before && !rst_before) begin
+      fail("active_stable", "active set changed in a burst without a burst start or reset");
     end
     ack_before    = ack;
     active_before = {active_scale, active_table};
@@ -513,6 +517,18 @@ module ring_handover_tb;
       end
     end
     $display("second commit: %0d of %0d refused", rejections, iterations);
+
+    // An idle core takes each offer without a burst start
+    core_idle = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      ring_stretch = $urandom_range(1249, 0);
+      set_a = random_set();
+      write_set(set_a);
+      ring_write(0, 7'h09, 8'h00);
+      wait_status("idle_take", 8'h02);
+      check_active("idle_take", set_a);
+    end
+    core_idle = 1'b0;
 
     $display("offers %0d, copies %0d", offers, copies);
     finish_bench("ring_handover_tb");

@@ -96,9 +96,13 @@ mutant committed_scale_reset_zero sccc_ring_node.sv \
 
 # Core side
 mutant take_without_offer sccc_config_capture.sv \
-  "assign take = burst_start && offer_sync && !ack;" "assign take = burst_start && !ack;"
+  "assign take = (burst_start || idle) && offer_sync && !ack;" \
+  "assign take = (burst_start || idle) && !ack;"
 mutant take_without_burst_start sccc_config_capture.sv \
-  "assign take = burst_start && offer_sync && !ack;" "assign take = offer_sync && !ack;"
+  "assign take = (burst_start || idle) && offer_sync && !ack;" "assign take = offer_sync && !ack;"
+mutant take_only_at_burst_start sccc_config_capture.sv \
+  "assign take = (burst_start || idle) && offer_sync && !ack;" \
+  "assign take = burst_start && offer_sync && !ack;"
 mutant scale_taken_late sccc_config_capture.sv \
   "      active_scale <= committed_scale;
       ack          <= 1'b1;" "      ack          <= 1'b1;"
