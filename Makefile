@@ -115,6 +115,9 @@ gds: final
 signoff: final clock-report
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 
+# Vt recovery ECO on the routed database (make eco, eco-signoff)
+include eco/eco.mk
+
 # ============================================================================
 # Checks and figures
 # ============================================================================
