@@ -12,6 +12,7 @@ module sccc_dec_tb;
   localparam int RESET_CLK   = 8;
   localparam int RESET_RING  = 3;
   localparam int STALL_LIMIT = 40000;
+  localparam int IDLE_TRIES  = 40;
 
   // Register map
   localparam logic [6:0] TABLE_ADDRESS     = 7'h00;
@@ -280,6 +281,14 @@ module sccc_dec_tb;
       @(posedge clk);
   endtask
 
+  // Call only with the decoder free. The sequencer then starts the burst once
+  // it is loaded, and a burst decodes for more than 6,000 cycles, so from 400
+  // cycles after its last symbol beat there is time for about 60 ring frames.
+  task automatic wait_decoding();
+    wait_loaded();
+    wait_cycles(400);
+  endtask
+
   // Bursts checked since the counters were last cleared
   int checked_at_reset = 0;
   int malformed_sent   = 0;
@@ -331,6 +340,16 @@ module sccc_dec_tb;
                      expected & mask, mask));
   endtask
 
+  // An idle core may take an offer at once, so either PENDING or LOADED is
+  // read, never both or neither.
+  task automatic check_offer_state(input logic [3:0] others, input string when);
+    logic [7:0] value;
+    u_ring.read(STATUS_ADDRESS, value);
+    if (value !== {4'h0, PENDING | others} && value !== {4'h0, LOADED | others})
+      fail($sformatf("STATUS %s: got 0x%02h, expected 0x%01h or 0x%01h", when, value,
+                     PENDING | others, LOADED | others));
+  endtask
+
   task automatic commit(input bit accepted);
     u_ring.write(COMMIT_ADDRESS, 8'h01);
     if (accepted) begin
@@ -339,10 +358,11 @@ module sccc_dec_tb;
     end
   endtask
 
-  // Waits until the core has taken the outstanding offer
-  task automatic wait_taken(input string when);
+  // Waits until the core has taken the outstanding offer. With no burst sent,
+  // IDLE_TRIES reads bound the wait, because only an idle core can take it.
+  task automatic wait_taken(input string when, input int limit = 400);
     logic [7:0] value;
-    for (int tries = 0; tries < 400; tries++) begin
+    for (int tries = 0; tries < limit; tries++) begin
       u_ring.read(STATUS_ADDRESS, value);
       if (!value[0]) begin
         if (!value[1])
@@ -363,8 +383,7 @@ module sccc_dec_tb;
     write_shadow(table_of(index), scale_of(index));
     commit(1'b1);
     check_committed({"after the commit for ", burst_name[index]});
-    check_status(PENDING, PENDING | REJECTED | CORE_RESET,
-                 {"after the commit for ", burst_name[index]});
+    check_offer_state(4'h0, {"after the commit for ", burst_name[index]});
   endtask
 
   task automatic check_counters(input string when);
@@ -708,59 +727,92 @@ module sccc_dec_tb;
     int loaded;
     int offsets [8];
     load_case("config", first, count);
-    limit_cycles = 9000 * (count + 16);
+    limit_cycles = 9000 * (count + 20);
     if (count < 7) begin
       fail("the config case must hold seven bursts");
       return;
     end
     power_up(1'b0);
 
-    // The set offered after reset blocks a commit until a burst takes it
-    check_status(PENDING, ALL_STATUS, "after reset");
+    // The idle core takes the default offer at once, so the first burst can
+    // decode with a set committed after it
+    check_offer_state(4'h0, "after reset");
+    wait_taken("after reset with the decoder idle", IDLE_TRIES);
     write_shadow(table_of(first + 2), scale_of(first + 2));
-    commit(1'b0);
-    check_status(PENDING | REJECTED, ALL_STATUS, "after a commit during the offer");
-    check_committed("after a rejected commit");
-    check_shadow("after a rejected commit");
-    u_ring.write(STATUS_ADDRESS, 8'h04);
-    check_status(PENDING, ALL_STATUS, "after clearing REJECTED");
-
-    // Default set, then the committed sets of the case
-    run_burst(first);
-    drain();
-    wait_taken("after the first burst");
+    commit(1'b1);
+    check_committed("after the first commit");
+    check_shadow("after the first commit");
+    check_offer_state(4'h0, "after the first commit");
+    wait_taken("after the first commit with the decoder idle", IDLE_TRIES);
     run_burst(first + 2);
+
+    // The committed sets of the case
     run_burst(first + 3);
+    run_burst(first);
     run_burst(first + 4);
     run_burst(first + 6);
+    run_burst(first + 5);
     drain();
-    wait_taken("after the third set");
+    wait_taken("after the sets of the case");
+    prepare_crossing(first, count, loaded);
 
-    // A commit during an offer is ignored, and shadow writes leave the offer
-    write_shadow(DEFAULT_TABLE, DEFAULT_SCALE);
-    commit(1'b1);
-    write_shadow(table_of(first + 2), 5'd3);
+    // Ring reset in mid-burst. The burst keeps its set, and the default offer
+    // waits for the decode to end and refuses a commit until then.
+    send_burst(cross_index);
+    u_sink.expect_burst(reference[loaded], tag_of(cross_index),
+                        {burst_name[cross_index], " with a ring reset in mid-burst"});
+    wait_decoding();
+    u_ring.reset(RESET_RING);
+    u_ring.expect_read(STATUS_ADDRESS, {4'h0, PENDING},
+                       "STATUS in the first cycle after a ring reset in mid-burst", 1'b1);
+    ring_defaults();
+    u_ring.write(SCALE_ADDRESS, 8'h03);
+    shadow_scale = 5'd3;
     commit(1'b0);
-    check_status(PENDING | REJECTED, PENDING | REJECTED | CORE_RESET, "after a second commit");
-    check_committed("after a second commit");
-    check_shadow("after a second commit");
-    send_burst(first + 1);
-    expect_burst(first + 1);
+    check_status(PENDING | REJECTED, ALL_STATUS, "after a commit during the reset offer");
+    u_ring.write(STATUS_ADDRESS, 8'h04);
+    check_status(PENDING, ALL_STATUS, "after clearing REJECTED in mid-burst");
+    check_committed("after a commit during the reset offer");
+    check_shadow("after a commit during the reset offer");
     drain();
-    wait_taken("after the default burst");
+    wait_taken("after the burst with a ring reset", IDLE_TRIES);
+    loaded = 0;
+
+    // Commits in mid-burst. The first is taken at the next burst start, and
+    // the second is refused while the first is outstanding.
+    send_burst(cross_index);
+    u_sink.expect_burst(reference[loaded], tag_of(cross_index),
+                        {burst_name[cross_index], " with a commit in mid-burst"});
+    wait_decoding();
+    check_status(LOADED, ALL_STATUS, "before a commit in mid-burst");
+    write_shadow(set_table[1 - loaded], set_scale[1 - loaded]);
+    commit(1'b1);
+    check_status(PENDING, ALL_STATUS, "after a commit in mid-burst");
+    u_ring.write(SCALE_ADDRESS, 8'h03);
+    shadow_scale = 5'd3;
+    commit(1'b0);
+    check_status(PENDING | REJECTED, ALL_STATUS, "after a second commit in mid-burst");
+    send_burst(cross_index);
+    u_sink.expect_burst(reference[1 - loaded], tag_of(cross_index),
+                        {burst_name[cross_index], " behind a commit in mid-burst"});
+    check_committed("after a second commit in mid-burst");
+    check_shadow("after a second commit in mid-burst");
+    drain();
+    wait_taken("after the burst behind a commit in mid-burst");
     check_status(LOADED | REJECTED, ALL_STATUS, "with REJECTED held");
     u_ring.write(STATUS_ADDRESS, 8'h04);
     check_status(LOADED, ALL_STATUS, "after clearing REJECTED");
+    loaded = 1 - loaded;
 
-    // Commit while a burst starts, in both directions
-    prepare_crossing(first, count, loaded);
+    // Commit while a burst starts, in both directions. A burst that keeps the
+    // old set leaves the core idle, which then takes the new set at once.
     offsets = '{-24, -10, -5, -2, 0, 2, 5, 16};
     foreach (offsets[n]) begin
       write_shadow(set_table[1 - loaded], set_scale[1 - loaded]);
       straddle(loaded, offsets[n]);
       drain();
       if (u_sink.chosen[$] == 0) begin
-        check_status(PENDING, PENDING | REJECTED, "after a burst that kept the old set");
+        wait_taken("after a burst that kept the old set", IDLE_TRIES);
         send_burst(cross_index);
         u_sink.expect_burst(reference[1 - loaded], tag_of(cross_index),
                             {burst_name[cross_index], " after the change"});
@@ -811,10 +863,14 @@ module sccc_dec_tb;
     shadow_scale = DEFAULT_SCALE;
     u_ring.expect_read(CSCALE_ADDRESS, {3'b000, DEFAULT_SCALE},
                        "CSCALE read in the first cycle after reset", 1'b1);
+    u_ring.reset(RESET_RING);
+    u_ring.expect_read(STATUS_ADDRESS, {4'h0, PENDING},
+                       "STATUS read in the first cycle after reset", 1'b1);
 
     // Defaults
     check_registers("after reset");
-    check_status(PENDING, ALL_STATUS, "after reset");
+    check_offer_state(4'h0, "after reset");
+    wait_taken("after reset with the decoder idle", IDLE_TRIES);
     u_ring.expect_read(BURSTS_ADDRESS, 8'h00, "BURSTS after reset");
     u_ring.expect_read(MALFORMED_ADDRESS, 8'h00, "MALFORMED after reset");
 
@@ -842,7 +898,7 @@ module sccc_dec_tb;
     u_ring.write(MALFORMED_ADDRESS, 8'hAA);
     u_ring.write(STATUS_ADDRESS, 8'hFB);
     check_registers("after writes to read-only registers");
-    check_status(PENDING, ALL_STATUS, "after a write of 0xFB");
+    check_status(LOADED, ALL_STATUS, "after a write of 0xFB");
     u_ring.expect_read(BURSTS_ADDRESS, 8'h00, "BURSTS after a write");
     u_ring.expect_read(MALFORMED_ADDRESS, 8'h00, "MALFORMED after a write");
 
@@ -870,9 +926,17 @@ module sccc_dec_tb;
     u_ring.short_frame(8'h00, 8'h00, 1);
     u_ring.short_frame(8'h01, {1'b1, SCALE_ADDRESS}, 2);
     check_registers("after frames for other nodes and short frames");
-    check_status(PENDING, ALL_STATUS, "after frames for other nodes");
+    check_status(LOADED, ALL_STATUS, "after frames for other nodes");
 
-    // Commit during the offer, and clearing REJECTED
+    // Commits in mid-burst, the second during the offer, and clearing
+    // REJECTED. The burst keeps the default set.
+    send_burst(first);
+    expect_burst(first);
+    wait_decoding();
+    commit(1'b1);
+    check_status(PENDING, ALL_STATUS, "after a commit in mid-burst");
+    u_ring.write(SCALE_ADDRESS, 8'h11);
+    shadow_scale = 5'h11;
     commit(1'b0);
     check_status(PENDING | REJECTED, ALL_STATUS, "after a commit during the offer");
     u_ring.write(STATUS_ADDRESS, 8'h0B);
@@ -880,16 +944,18 @@ module sccc_dec_tb;
     u_ring.write(STATUS_ADDRESS, 8'h04);
     check_status(PENDING, ALL_STATUS, "after clearing REJECTED");
     check_registers("after a rejected commit");
-
-    // A burst takes the default offer, then a commit is accepted
-    send_burst(first);
-    expect_burst(first);
     drain();
-    wait_taken("after the burst");
+    wait_taken("after the burst", IDLE_TRIES);
     check_counters("after the burst");
+
+    // The default set again, taken at once
+    write_shadow(DEFAULT_TABLE, DEFAULT_SCALE);
     commit(1'b1);
     check_registers("after a commit");
-    check_status(PENDING, PENDING | REJECTED | CORE_RESET, "after a commit");
+    check_offer_state(4'h0, "after a commit");
+    wait_taken("after a commit with the decoder idle", IDLE_TRIES);
+    send_burst(first + 1);
+    expect_burst(first + 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -956,10 +1022,11 @@ module sccc_dec_tb;
     report_first_beat();
 
     wait_ring_cycles(3);
-    check_status(PENDING, ALL_STATUS, "after the core reset");
+    check_offer_state(4'h0, "after the core reset");
     u_ring.expect_read(BURSTS_ADDRESS, 8'h00, "BURSTS after the core reset");
     u_ring.expect_read(MALFORMED_ADDRESS, 8'h00, "MALFORMED after the core reset");
     check_committed("after the core reset");
+    wait_taken("after the core reset with the decoder idle", IDLE_TRIES);
 
     send_beats(refill, tag_of(refill), 1, BEATS_IN - 1);
     expect_burst(refill);
@@ -1032,7 +1099,8 @@ module sccc_dec_tb;
     rst_n          = 1'b1;
     u_sink.enabled = 1'b1;
     wait_ring_cycles(3);
-    check_status(PENDING, ALL_STATUS, "after the long core reset");
+    check_offer_state(4'h0, "after the long core reset");
+    wait_taken("after the long core reset with the decoder idle", IDLE_TRIES);
 
     // Default burst, then the alternate set with both streams slow
     run_burst(first_basic);
@@ -1117,7 +1185,7 @@ module sccc_dec_tb;
                                    burst_name[cross_index], start + 1));
     expect_burst(check_index);
     check_registers("after the ring reset");
-    check_status(PENDING, PENDING | REJECTED | CORE_RESET, "after the ring reset");
+    check_offer_state(4'h0, "after the ring reset");
   endtask
 
   task automatic run_ring_reset();
@@ -1137,6 +1205,19 @@ module sccc_dec_tb;
     u_ring.reset(RESET_RING, 1'b1);
     ring_defaults();
     check_registers("after a reset carrying a frame");
+
+    // Once the idle core has taken the default offer, a commit is taken at
+    // once and the next burst decodes with it
+    wait_taken("after the ring reset with the decoder idle", IDLE_TRIES);
+    prepare_crossing(first_config, count_config, loaded);
+    write_shadow(set_table[1], set_scale[1]);
+    commit(1'b1);
+    check_offer_state(4'h0, "after a commit behind the ring reset");
+    wait_taken("after a commit behind the ring reset", IDLE_TRIES);
+    check_committed("after a commit behind the ring reset");
+    send_burst(cross_index);
+    u_sink.expect_burst(reference[1], tag_of(cross_index),
+                        {burst_name[cross_index], " under a set committed after the ring reset"});
 
     run_burst(first_basic);
     prepare_crossing(first_config, count_config, loaded);
@@ -1188,9 +1269,10 @@ module sccc_dec_tb;
     report_first_beat();
     u_sink.ready_percent = 100;
     wait_ring_cycles(3);
-    check_status(PENDING, ALL_STATUS, "after both resets");
+    check_offer_state(4'h0, "after both resets");
     check_registers("after both resets");
     u_ring.expect_read(BURSTS_ADDRESS, 8'h00, "BURSTS after both resets");
+    wait_taken("after both resets with the decoder idle", IDLE_TRIES);
 
     send_beats(first_basic + 1, tag_of(first_basic + 1), 1, BEATS_IN - 1);
     expect_burst(first_basic + 1);
