@@ -60,9 +60,6 @@ module sccc_sequencer
 
   logic rst;
 
-  // No burst in decode: the configuration may be taken at once
-  assign idle = state == IDLE;
-
   // Local reset
   always_ff @(posedge clk) begin
     rst <= core_rst;
@@ -91,6 +88,9 @@ module sccc_sequencer
   logic [2:0] iteration;
   logic [8:0] last_step;
   logic       final_iteration;
+
+  // No burst in decode: the configuration may be taken at once
+  assign idle = state == IDLE;
 
   assign last_step       = step_outer ? 9'(OUTER_STEPS - 1) : 9'(INNER_STEPS - 1);
   assign final_iteration = iteration == 3'(ITERATIONS - 1);
