@@ -31,8 +31,12 @@ eco: $(ECO_RESULTS)/6_final.gds eco-check eco-report
 # ============================================================================
 # Swap
 # ============================================================================
-$(ECO_RESULTS)/6_final.odb: $(if $(wildcard $(ECO_START)),$(ECO_START),final) \
-		eco/vt_recovery.tcl $(FUNC_SDC)
+# The ECO never starts the layout flow itself, which may be rebuilding the
+# frozen database at the same time.
+$(ECO_START):
+	@echo "FAIL  $@ is missing: run make final first"; exit 1
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) eco/vt_recovery.tcl $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	START=$(ECO_START) $(ECO_SPEF) SDC=$(FUNC_SDC) OUT=$(ECO_RESULTS) \
