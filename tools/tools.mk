@@ -21,3 +21,10 @@ PNR_RUN         = $(PNR_EXE) -no_init -exit
 # ============================================================================
 # Zero-delay gate-level run, called with a file list and the top module.
 SCAN_SIM        = tools/scan_sim
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# Called with the run folder, the synthesis folder (for its hints) and the
+# placed database.
+EQ_RUN          = tools/eqcheck_run
