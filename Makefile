@@ -208,8 +208,66 @@ layout-image:
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD)/layout_full.png -resize 800x -colors 16 doc/layout.png
 
-# Landing check: the flow through global placement and its targets.
-flow-ci: place check-floorplan vt-share
+# ============================================================================
+# Landing checks
+# ============================================================================
+CI_DIR = build/ci
+EQ_DIR = build/eq
+
+.PHONY: flow-ci check-constraints check-constraints-selftest equivalence-ci signoff-bench \
+	signoff-early model-test xcheck unit-tests ci
+
+# The flow through global placement and its targets.
+flow-ci: place check-floorplan check-constraints vt-share
+
+# Each mode's constraints on the placed design: every pattern matches and
+# every endpoint is constrained.
+check-constraints:
+	mkdir -p $(CI_DIR)
+	status=0; for mode in func shift; do \
+		ODB=$(RESULTS)/3_place.odb SDC=constraints/$(DESIGN)_$$mode.sdc \
+			$(PNR_RUN) scripts/check_constraints.tcl > $(CI_DIR)/constraints_$$mode.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|      )" $(CI_DIR)/constraints_$$mode.log; \
+	done; exit $$status
+
+# The check must fail on a copy of the functional constraints without the
+# output delay of s_axis_tready, and on one that names a port that does
+# not exist.
+check-constraints-selftest:
+	mkdir -p $(CI_DIR)/bad
+	grep -v "set_output_delay.*\[get_ports s_axis_tready\]" $(FUNC_SDC) > $(CI_DIR)/bad/unconstrained.sdc
+	sed 's/\[get_ports s_axis_tready\]/[get_ports s_axis_ready]/' $(FUNC_SDC) > $(CI_DIR)/bad/unmatched.sdc
+	for copy in unconstrained unmatched; do \
+		! ODB=$(RESULTS)/3_place.odb SDC=$(CI_DIR)/bad/$$copy.sdc \
+			$(PNR_RUN) scripts/check_constraints.tcl > $(CI_DIR)/bad/$$copy.log 2>&1 || exit 1; \
+	done
+	grep -q "FAIL  unconstrained, endpoints or ports without a constraint" $(CI_DIR)/bad/unconstrained.log
+	grep -q "PASS  unconstrained, constraints that match nothing" $(CI_DIR)/bad/unconstrained.log
+	grep -q "FAIL  unmatched, constraints that match nothing" $(CI_DIR)/bad/unmatched.log
+	grep "FAIL" $(CI_DIR)/bad/*.log
+
+# The placed netlist, scan chains included, against the RTL. Scan is held
+# off and scan_out is compared on neither side.
+equivalence-ci:
+	$(EQ_RUN) $(EQ_DIR) $(SYNTH_DIR) $(RESULTS)/3_place.odb
+
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_bench
+
+signoff-early:
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early
+
+model-test:
+	python3 model/test_model.py
+
+xcheck:
+	tb/xcheck
+
+unit-tests:
+	status=0; for script in tests/units/*_run.sh; do sh $$script || status=1; done; exit $$status
+
+ci:
+	.ci/run
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
