@@ -476,3 +476,99 @@ shift    scan shift, both clocks at 100 MHz from the tester, ``scan_en`` = 1
 
 Full scan has six chains of balanced length, stitched by placement. A chain
 that passes from one clock domain to the other does so through a lockup latch.
+
+11. Size and floorplan
+======================
+
+11.1 Size
+---------
+
+The first synthesis at four windows gave 61,356 cells and 20,993 registers,
+about 12,500 um2 of standard cells with scan flip-flops and 4,575 um2 of SRAM.
+The engines are about 6,300 (inner) and 6,700 (outer) cells each, most of it
+the sub-window and boundary stores. Eight windows would roughly double the
+engines, so four windows are nearer to the planned 50,000 cells.
+
+11.2 Outline
+------------
+
+The core holds the cells and the SRAMs at the starting utilization of 54%:
+``(12,509 + 4,575) / 0.54 = 31,636 um2``. At an aspect ratio of 3.5 this is a
+core of 335.232 x 94.230 um (349 rows of 0.27 um) inside a die of
+337.392 x 96.390 um. A channel buffer is 84.0 um tall and stands upright, which
+needs 312 rows plus a halo of four rows at each end, 320 rows in all, so the
+core has 29 rows to spare.
+
+11.3 Placement
+--------------
+
+The strip is divided, from west to east, into the ring node (8 um at the west
+end), engine tiles 1 and 0, the SRAM column, and engine tiles 2 and 3. The
+tiles are about 51 um wide each, so the windows that exchange boundary metrics
+(0 and 1, 2 and 3) are neighbours, and the exchanges between 1 and 2 and
+between 3 and 0 are registered once at the top level.
+
+The column lies between the two channel buffers, ``u_chbuf_0`` on its west wall
+in MY and ``u_chbuf_1`` on its east wall in R0, so that both pin edges face into
+the column. Every SRAM pin is on M4 at the macro's west edge (east edge when
+mirrored), and no macro is turned, because an M4 pin on an edge parallel to M4
+cannot be reached. The four extrinsic macros stand in a row, ``u_i2o_even`` and
+``u_i2o_odd`` in MY and ``u_o2i_even`` and ``u_o2i_odd`` in R0, each pin edge
+facing a pin channel of 5.4 um (10.8 um where two pin edges share one), and
+the phase SRAM sits 5.4 um above the row. The column is 80.36 um wide between
+the walls, which holds the column logic at 45% density plus the macros'
+keep-out. Every macro has a halo of 1.08 um, which leaves room for the hold
+buffers at the SRAM inputs.
+
+The following table gives the pin edges and layers.
+
+==============================================  ======  ==========
+Pins                                            Edge    Layers
+==============================================  ======  ==========
+``clk``, ``rst_n``, ``s_axis_*``                north   M5, M7
+``m_axis_*``                                    south   M5, M7
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    west    M4, M6
+``scan_*``
+``ring_out_*``                                  east    M4, M6
+==============================================  ======  ==========
+
+The north and south pins lie in the middle third, between the walls of the
+column. ``ring_out_*`` is driven across the strip from the ring node, within its
+10 ns budget.
+
+12. Clock tree, scan and power
+==============================
+
+12.1 Clock tree
+---------------
+
+``clk`` enters at the north middle and its tree runs along the strip to the
+tiles, crossing the channel-buffer walls on M5 and above. The tree builder
+estimates clock wires on M5 and bounds skew at 30 ps. The SRAM clock pins are
+taken off the net before the tree is built and driven afterwards by a leaf
+buffer of their own, hung from the branch of the nearest register, so that the
+SRAMs are clocked with the registers around them. Each engine's clock gate
+sits in its tile. ``ring_clk`` has a small tree at the west end. After the tree
+the constraints are read again, so that port budgets count from the mean
+register arrival, and timing is repaired.
+
+12.2 Scan
+---------
+
+Every flip-flop is replaced by the kit scan flip-flop after the floorplan, and
+six chains of 3,497 to 3,498 flip-flops are stitched by location after the first
+global placement. The one chain that passes from ``ring_clk`` to ``clk`` does so
+through a lockup latch. No chain ends on a synchronizer's first stage.
+``scan_en`` drives the clock gates' test enables and the scan multiplexers
+through a buffer tree of its own, and holds the core reset off during shift.
+
+12.3 Power
+----------
+
+The supply pins are a mesh of 1.6 um straps on M8 and M9 at a pitch of
+10.8 um. M7 straps (0.544 um, 21.6 um pitch), M6 straps (0.288 um) and M5
+straps (0.12 um), both at 10.8 um, carry the supply down to the M1 and M2
+rails. Each SRAM has a macro grid of M5 straps at a pitch of 2.16 um that meets
+its M4 supply bars. The M6-to-M7 and M8-to-M9 vias use the cut pitches that the
+kit's spacing rules need. Static IR drop is checked at the workload's power
+with the SRAM powers of the requirements added.
