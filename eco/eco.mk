@@ -34,9 +34,10 @@ eco: $(ECO_RESULTS)/6_final.gds eco-check eco-report
 # The ECO never starts the layout flow itself, which may be rebuilding the
 # frozen database at the same time.
 $(ECO_START):
-	@echo "FAIL  $@ is missing: run make final first"; exit 1
+	@test -f $@ || (echo "FAIL  $@ is missing: run make final first"; exit 1)
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) eco/vt_recovery.tcl $(FUNC_SDC)
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(foreach corner,SS TT FF,$(call eco_spef,$(corner))) \
+		eco/vt_recovery.tcl $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	START=$(ECO_START) $(ECO_SPEF) SDC=$(FUNC_SDC) OUT=$(ECO_RESULTS) \

@@ -22,7 +22,7 @@ set hold_margin  0.0
 # room for the difference between this extraction and sign-off's.
 set setup_guard  20.0
 set hold_guard   5.0
-set batch_size   1000
+set batch_size   250
 
 # ============================================================================
 # Libraries and layout
@@ -149,14 +149,16 @@ set start_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacita
 # Swaps in batches
 # ============================================================================
 # Each batch takes the cells of most slack first. Endpoints that fall below
-# a guard give back the batch's cells on their worst path and on the nets
-# that the path crosses; those cells are not tried again.
+# a guard give back the batch's cells on their worst path, or, where none
+# lies on it, those that load the path's nets; given-back cells are not
+# tried again.
 proc swap {inst flavour} {
     $inst swapMaster [twin [$inst getMaster] $flavour]
 }
 
 proc batch_cells_near {end batch} {
     set found {}
+    set nets {}
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[$pin is_top_level_port]} {
@@ -166,8 +168,12 @@ proc batch_cells_near {end batch} {
         if {[dict exists $batch $name]} {
             lappend found $name
         }
-        set net [$pin net]
-        if {$net ne "NULL"} {
+        if {[$pin net] ne "NULL"} {
+            lappend nets [$pin net]
+        }
+    }
+    if {![llength $found]} {
+        foreach net $nets {
             lappend found {*}[batch_cells_on $net $batch]
         }
     }
