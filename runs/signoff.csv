@@ -2,16 +2,16 @@ name,figure,value
 sccc_dec,bench_burst_cycles,6657
 sccc_dec,bench_windows,4
 sccc_dec,burst_fill_cycles,507
-sccc_dec,cell_area_um2,13708.6
+sccc_dec,cell_area_um2,13637.4
 sccc_dec,core_area_um2,31588.9
 sccc_dec,die_area_um2,32521.2
 sccc_dec,excepted_endpoints,284
 sccc_dec,exceptions,14
-sccc_dec,hold_slack_ns,0.006228
+sccc_dec,hold_slack_ns,0.00717
 sccc_dec,max_delays_ns,11.25
 sccc_dec,period_ns,1.25
-sccc_dec,power_mw,46.17
-sccc_dec,setup_slack_ns,0.03563
-sccc_dec,synth_cells,62460
+sccc_dec,power_mw,45.3817
+sccc_dec,setup_slack_ns,0.043941
+sccc_dec,synth_cells,62423
 sccc_dec,timed_endpoints,91151
-sccc_dec,wire_length_um,576253
+sccc_dec,wire_length_um,554453
