@@ -34,7 +34,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts groute route final gds signoff clock-report \
+.PHONY: all synth floorplan place cts groute route final gds signoff clock-report vt-share-final \
 	check-floorplan check-floorplan-selftest vt-share \
 	report-placed pin-access route-trial layout-image flow-ci clean
 
@@ -112,8 +112,20 @@ gds: final
 # ============================================================================
 # One whole run takes about 20 minutes and up to 36 GB at this size: never
 # start two side by side.
-signoff: final clock-report
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+# The sign-off command judges the layout, and the project's own scripts cover
+# what it does not measure: clocks at every corner and mode, the scan shift,
+# the SLVT share, the floorplan targets and the four-state reset run. Every
+# part runs, and the target fails if any part failed.
+OWN_CHECKS = clock-report scan-check vt-share-final check-floorplan xcheck
+
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+vt-share-final:
+	python3 scripts/vt_share.py $(FINAL_DEF)
 
 # Vt recovery ECO on the routed database (make eco, eco-signoff)
 include eco/eco.mk
