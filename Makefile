@@ -264,7 +264,7 @@ equivalence-ci:
 	$(EQ_RUN) $(EQ_DIR) $(SYNTH_DIR) $(RESULTS)/3_place.odb
 
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
 signoff-early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early
