@@ -18,6 +18,7 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 6      2026-12-25  b037d54  sign-off       +35.6      0       +6.2      0          0      13,709
 7      2026-12-25  71d606d  sign-off       +35.6      0       +6.2      0          0      13,709
 8      2026-12-25  1029993  sign-off       +43.9      0       +7.2      0          0      13,637
+9      2026-12-25  fbdcf64  ECO sign-off   +20.6      0       +5.6      0          0      13,637
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -25,3 +26,5 @@ are described in the records of the clock tree and of the first sign-off.
 Run 7 repeated the sign-off with the lockup latch allowed and wrote the
 figure record (``runs/signoff.csv``). Only the crossings failed.
 Run 8 is the sign-off of the frozen RTL, which passed every check.
+Run 9 is the sign-off of the Vt recovery ECO on run 8's layout. It passed
+every check, and its record gives the Vt shares and leakage.
