@@ -115,13 +115,16 @@ gds: final
 # The sign-off command judges the layout, and the project's own scripts cover
 # what it does not measure: clocks at every corner and mode, the scan shift,
 # the SLVT share, the floorplan targets and the four-state reset run. Every
-# part runs, and the target fails if any part failed.
+# part runs, and the target fails if any part failed. The Vt recovery ECO
+# then starts from the frozen level's routed database and sign-off parasitics,
+# and has a sign-off of its own.
 OWN_CHECKS = clock-report scan-check vt-share-final check-floorplan xcheck
 
 signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco eco-signoff || status=1; \
 	exit $$status
 
 vt-share-final:
