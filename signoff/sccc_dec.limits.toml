@@ -88,3 +88,10 @@ max    = 7000
 figure = "burst_fill_cycles"
 value  = "bench_burst_cycles - 24600 / bench_windows"
 max    = 850
+
+# Outline fixed at RTL freeze: 54% starting utilization at 3.5:1 gives a die of
+# 337.392 x 96.390 um (core 335.232 x 94.230 um inside a 1.08 um margin)
+[[goal]]
+figure = "die_area_um2"
+min    = 32500
+max    = 32530
