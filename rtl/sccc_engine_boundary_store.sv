@@ -23,6 +23,8 @@ module sccc_engine_boundary_store #(
     end
   end
 
-  assign read_data = entry[read_index];
+  // An index past the last entry reads zero, so that every register state
+  // has a defined read, and equivalence holds register by register.
+  assign read_data = read_index < ENTRIES ? entry[read_index] : '0;
 
 endmodule

@@ -54,6 +54,7 @@ module sccc_engine_schedule #(
   logic [CYCLE_BITS-1:0] forward_step;
   logic [STEP_BITS-1:0]  output_step;
   logic [CYCLE_BITS-5:0] forward_subwindow;
+  logic [INDEX_BITS-1:0] load_index_next;
 
   function automatic logic in_range(
     logic [CYCLE_BITS-1:0] cycle,
@@ -72,6 +73,13 @@ module sccc_engine_schedule #(
   assign forward_step      = cycle_next - CYCLE_BITS'(FORWARD_DELAY);
   assign forward_subwindow = forward_step[CYCLE_BITS-1:4];
   assign output_step       = STEP_BITS'(cycle_next) - STEP_BITS'(FIRST_OUTPUT);
+
+  // Boundary read index
+  // The last sub-window loads the next window's start, and no entry exists
+  // for it, so the index rests at 0 there and outside the loads. The store
+  // is read every cycle, and an index past its end would read x.
+  assign load_index_next   = (forward_subwindow != '0 && forward_subwindow < (CYCLE_BITS-4)'(SUBWINDOWS))
+                             ? INDEX_BITS'(forward_subwindow - 1'b1) : '0;
 
   // Registered controls for the next cycle
   always_ff @(posedge clk) begin
@@ -103,7 +111,7 @@ module sccc_engine_schedule #(
       backward_load          <= active_next && in_range(cycle_next, CYCLE_BITS'(FIRST_LOAD), CYCLE_BITS'(LAST_LOAD))
                                 && forward_step[3:0] == 4'd0;
       backward_load_external <= forward_subwindow == (CYCLE_BITS-4)'(SUBWINDOWS);
-      backward_load_index    <= INDEX_BITS'(forward_subwindow - 1'b1);
+      backward_load_index    <= load_index_next;
       boundary_capture       <= active_next && in_range(cycle_next, CYCLE_BITS'(FIRST_CAPTURE), CYCLE_BITS'(LAST_BACKWARD))
                                 && forward_step[3:0] == 4'd0;
       boundary_write         <= active_next && in_range(cycle_next, CYCLE_BITS'(FIRST_BOUNDARY), CYCLE_BITS'(LAST_BACKWARD + 1))
