@@ -9,11 +9,15 @@ ECO_RESULTS  = $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_START    = $(RESULTS)/6_final.odb
 ECO_SIGNOFF  = build/signoff_vt
 
-# The frozen level's sign-off parasitics, one file a corner, once they are
-# newer than its final DEF; until then the flow's own final extraction.
-# The swap moves no wire, so the start's parasitics hold for the result.
-eco_spef = $(if $(shell test $(SIGNOFF_OUT)/parasitics/$(1).spef -nt $(FINAL_DEF) && echo newer),$(SIGNOFF_OUT)/parasitics/$(1).spef,$(RESULTS)/6_final.spef)
-ECO_SPEF     = SPEF_SLOW=$(call eco_spef,SS) SPEF_TYPICAL=$(call eco_spef,TT) SPEF_FAST=$(call eco_spef,FF)
+# The frozen level's sign-off parasitics, one file a corner. The swap moves
+# no wire, so the start's parasitics hold for the result. make signoff runs
+# the frozen level's sign-off first, which writes them.
+ECO_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
+ECO_SPEF_FILES = $(foreach corner,SS TT FF,$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_SPEF     = SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef SPEF_TYPICAL=$(ECO_SPEF_DIR)/TT.spef SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
+
+$(ECO_SPEF_FILES):
+	@echo "FAIL  $@ is missing: run the frozen level's sign-off first (make signoff)"; exit 1
 
 # GDS merge of the flow, run on the ECO's folder, so that the .lyt finds
 # its LEFs from the ECO's DEF.
@@ -36,7 +40,7 @@ eco: $(ECO_RESULTS)/6_final.gds eco-check eco-report
 $(ECO_START):
 	@test -f $@ || (echo "FAIL  $@ is missing: run make final first"; exit 1)
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(foreach corner,SS TT FF,$(call eco_spef,$(corner))) \
+$(ECO_RESULTS)/6_final.odb: $(ECO_START) $(ECO_SPEF_FILES) \
 		eco/vt_recovery.tcl $(FUNC_SDC)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.sdc $(ECO_RESULTS)/

@@ -19,9 +19,12 @@ set setup_margin 50.0
 set hold_margin  0.0
 
 # No endpoint may end below these after a batch. The setup guard leaves
-# room for the difference between this extraction and sign-off's.
+# room for the difference between this timing and sign-off's. The hold
+# guard keeps 10 ps at FF for the chip, where flat timing has read hold a
+# few ps worse than the block alone, plus 2 ps for this timing against
+# sign-off's.
 set setup_guard  20.0
-set hold_guard   5.0
+set hold_guard   12.0
 set batch_size   250
 
 # ============================================================================

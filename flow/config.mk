@@ -63,7 +63,9 @@ export CTS_ARGS               = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC_FILE       = $(SDC_FILE)
 
-export HOLD_SLACK_MARGIN      = 5
+# Hold is repaired to 15 ps, so that sign-off at FF reads 10 ps or more:
+# flat timing at the chip has read hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
 # Routing
