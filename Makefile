@@ -21,7 +21,7 @@ ROUTED_DEF    = $(BUILD)/$(DESIGN)_groute.def
 DETAILED_DEF  = $(BUILD)/$(DESIGN)_route.def
 FINAL_DEF     = $(RESULTS)/6_final.def
 FINAL_GDS     = $(RESULTS)/6_final.gds
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 SIGNOFF_OUT   = build/signoff_full
 
 # The flow starts from the synthesized netlist, staged as its own synthesis
@@ -269,8 +269,13 @@ equivalence-ci:
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
+# Both levels on the placed layout: the ECO changes no constraint or tap, so
+# its configuration is judged on the same DEF.
 signoff-early:
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early || status=1; \
+	signoff run signoff/$(DESIGN)_vt.toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early_vt || status=1; \
+	exit $$status
 
 model-test:
 	python3 model/test_model.py
