@@ -118,11 +118,15 @@ gds: final
 # part runs, and the target fails if any part failed. The Vt recovery ECO
 # then starts from the frozen level's routed database and sign-off parasitics,
 # and has a sign-off of its own.
-OWN_CHECKS = clock-report scan-check vt-share-final check-floorplan xcheck
+# SIGNOFF_FLAGS = --record writes both levels' figures to runs/signoff.csv,
+# after a change that moves them.
+OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan xcheck
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
 
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco eco-signoff || status=1; \
 	exit $$status

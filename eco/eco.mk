@@ -100,4 +100,4 @@ eco-report:
 # One whole run takes about 40 minutes and up to 36 GB: never start it
 # beside another sign-off.
 eco-signoff: eco
-	signoff run signoff/$(DESIGN)_vt.toml --out $(ECO_SIGNOFF)
+	signoff run signoff/$(DESIGN)_vt.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
