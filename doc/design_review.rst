@@ -7,9 +7,9 @@ Oberalp-SCCC return-link burst decoder: design review
 
 The architecture plan was reviewed against the requirements before design work
 began. Each finding below was shown with a failing case worked through the plan.
-The specification and the integration notes carry the fixes, and no requirement
-was eased. A second round of cases on the plan was taken along with the first
-implementation. Its findings follow in section 3.
+The specification and the interface specification carry the fixes, and no
+requirement was eased. A second round of cases on the plan was taken along with
+the first implementation. Its findings follow in section 3.
 
 2. First round
 ==============
@@ -43,8 +43,8 @@ No.   Failing case                                  Severity  Fix               
       16 bits, which the kit lacks, and the SRAMs
       have no write mask
 7     Eight ring writes of a table straddle a       serious   Shadow registers, a commit, a copy only at a burst    bench run config; ring unit test
-      burst start about once in fifty updates, and            start and status bits (specification 9; integration
-      that burst decodes with a mixed table                   notes 4.3)
+      burst start about once in fifty updates, and            start and status bits (specification 9; interface
+      that burst decodes with a mixed table                   specification 4.3)
 8     Ring beats sent in the first two ring_clk     serious   ring_rst_n launched on ring_clk and timed like the    bench run ring; ring unit test
       cycles after a synchronized ring reset are              ring inputs, with no synchronizer
       lost, and the ring has no back-pressure
@@ -80,6 +80,6 @@ No.   Failing case                                  Severity  Fix               
       a set that is no longer in use, and a toggle            the node sees it and offers the committed set again   core_reset
       handshake can lose a pending commit                     over a level handshake (specification 10.2)
 15    Sixteen decoders on one ring cannot be        serious   Frames carry a hop count; a node acts on a count of   ring unit test with two chained
-      addressed separately, because every node                zero and marks the frame done (integration notes      nodes
-      matches the same register address                       4.1)
+      addressed separately, because every node                zero and marks the frame done (interface              nodes
+      matches the same register address                       specification 4.1)
 ====  ============================================  ========  ====================================================  ==================================

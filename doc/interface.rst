@@ -1,6 +1,6 @@
-=========================================================
-Oberalp-SCCC return-link burst decoder: integration notes
-=========================================================
+===============================================================
+Oberalp-SCCC return-link burst decoder: interface specification
+===============================================================
 
 1. Ports
 ========

@@ -396,7 +396,7 @@ burst.
 ===========================
 
 The correction table, the extrinsic scale and the status counters are reached
-over the register ring (the integration notes of this design give the ring
+over the register ring (the interface specification, section 4, gives the ring
 protocol and the register map). Ring writes go to shadow registers. A commit
 write copies the shadow set into the committed set and offers it to the core,
 which takes it at the next burst start, or at once while no burst is in
