@@ -1,0 +1,334 @@
+=========================================================
+Oberalp-SCCC return-link burst decoder: integration notes
+=========================================================
+
+1. Design
+=========
+
+``sccc_dec_vt`` is the return-link burst decoder in the form that the chip
+takes, the frozen design ``sccc_dec`` after the Vt recovery ECO. The ECO
+swapped 6,595 LVT cells to RVT cells of the same footprint on the routed
+database. The outline, pins, placement and wiring are therefore those of
+``sccc_dec``, and the top module keeps that name in every view.
+
+The block is a flat ASAP7 macro of 337.392 x 96.390 um, a strip with the burst
+demodulator bank abutting its north edge and the on-board packet router across
+a channel to the south. The chip holds sixteen instances, each decoding one
+return-link channel, linked on one register ring. An instance runs on two
+asynchronous clocks, ``clk`` at 800 MHz and ``ring_clk`` at 50 MHz, and has one
+supply (``VDD``, ``VSS``) whose pins are the straps of its mesh on M8 and M9.
+Signals use M1 to M7, and the seven SRAMs lie inside the block.
+
+Both levels are signed off. The figures in these notes come from two runs, and
+each figure is marked with its run.
+
+- Run 8 is the sign-off of the frozen design (run record "Sign-off of the
+  frozen RTL", commit ``1029993``).
+- Run 9 is the sign-off of the ECO on run 8's layout (run record "Vt recovery
+  ECO", section 3, commit ``fbdcf64``).
+
+Most of them stand in the tables of sections 3.1, 4.2, 5.1 and 8, which are
+replaced from each new sign-off run. Figures that rest on the SRAMs'
+typical-only models are estimates.
+
+2. Hand-off views
+=================
+
+``make handoff`` writes the views into ``build/handoff/``, all of them from the
+ECO's routed database and its sign-off. The following table lists them.
+
+=========================  =====================================================
+View                       Content
+=========================  =====================================================
+GDS                        layout of the block with the standard cells merged
+                           in, without SRAM layout
+LEF                        abstract with the outline, the signal pins on the
+                           edges and layers of section 3 and the supply pins on
+                           M8 and M9 (section 4.1)
+Verilog netlist            the cells without fill and tap cells
+Verilog netlist, supplies  the netlist with ``VDD`` and ``VSS`` pins, for the
+                           chip's LVS
+Liberty                    timing models at SS and at FF
+SPEF                       sign-off's extraction at SS (max RC), TT and FF
+                           (min RC)
+SDC                        one stand-alone file for each mode (``func``,
+                           ``shift``)
+=========================  =====================================================
+
+Each Liberty model is written in a session that loads the libraries of its
+corner alone, to avoid arcs taken from another corner's tables. Its SDC sets no
+driving cell, because the input transitions in the chip come from the chip's
+drivers. The kit has one set of RC rules for the slow and the fast corner.
+The SS and FF parasitics therefore describe the same wires, and the spread
+between the corners comes from the cells alone. The GDS has no layout for the
+SRAMs, because the kit gives only their LEF and Liberty views (section 9).
+
+3. Pins
+=======
+
+3.1 Positions
+-------------
+
+Each signal pin lies on the edge that the specification gives its interface
+(section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
+M6. The following table gives their spans as placed in run 8's layout, which
+the ECO left unchanged. Positions are pin centres along the edge, measured from
+the lower-left corner of the die.
+
+=======  ===========================================  ====  ======  ====================
+Edge     Ports                                        Pins  Layers  Span (um)
+=======  ===========================================  ====  ======  ====================
+North    ``clk``, ``rst_n``, ``s_axis_*``             149   M5, M7  x 136.140 to 195.948
+South    ``m_axis_*``                                 51    M5, M7  x 137.580 to 176.912
+West     ``scan_in``, ``scan_en``                     7     M4, M6  y 7.116 to 48.876
+West     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11    M4, M6  y 51.084 to 59.792
+West     ``scan_out``                                 6     M4, M6  y 89.580 to 92.076
+East     ``ring_out_*``                               9     M4, M6  y 48.396 to 61.932
+=======  ===========================================  ====  ======  ====================
+
+``clk`` enters at x = 167.440 um on M7, and ``ring_clk`` at y = 58.572 um on
+M4.
+
+The floorplan fixes a region for the pins of each edge. On the north and south
+edges it is the span between the channel-buffer walls, from x = 130.549 to
+206.843 um, and on the west and east edges it is the whole edge. The pin placer
+orders the pins within the region, and a new layout can move a pin inside it.
+The chip must take the positions from the LEF of the hand-off that it
+integrates.
+
+3.2 North edge
+--------------
+
+The demodulator bank abuts the north edge. Its pins must meet those of the
+block at the same positions and on the same layers, with no channel wire
+between its outputs and the block's inputs. The symbol budget of 440 ps and the
+load of 4 fF on ``s_axis_tready`` (section 5.2) assume this short connection.
+``clk`` and ``rst_n`` come in through the same edge, near the root of the
+block's clock tree.
+
+3.3 South edge
+--------------
+
+The router lies across a channel from the south edge. The decision budget of
+560 ps and the load of 20 fF on each output include the wire across that
+channel, and ``m_axis_tready`` comes back within the same 560 ps.
+
+3.4 West and east edges
+-----------------------
+
+The ring enters on the west edge and leaves on the east edge, so the ring of
+section 7 runs along the strip from west to east. The scan pins are on the west
+edge beside the ring inputs.
+
+4. Supply
+=========
+
+4.1 Supply pins
+---------------
+
+The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
+M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
+1.2 um apart. The following table gives their positions in um, as the power
+grid script sets them and run 8's layout holds them. The count is for each net.
+
+=====  ==========  ======  ===================  ===================  =====================
+Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
+=====  ==========  ======  ===================  ===================  =====================
+M9     vertical    31      x 5.88 to 329.88     x 3.08 to 327.08     y 1.071 to 95.319
+M8     horizontal  9       y 5.88 to 92.28      y 3.08 to 89.48      x 1.080 to 336.312
+=====  ==========  ======  ===================  ===================  =====================
+
+Sign-off fed each net as an ideal supply over its 31 M9 straps, along their
+whole length. The chip grid must therefore reach each M9 strap of both nets,
+and the drop along those straps and in the grid that feeds them falls in the
+chip's share (section 4.2). A chip mesh that continues the block's M9 straps at
+the same positions and pitch meets this. Below the pins, straps on M7, M6 and M5
+carry the supply down to the cell rails, and each SRAM has a macro grid
+(specification, section 12.3).
+
+4.2 Power and static IR drop
+----------------------------
+
+The specification allows a static IR drop of 3% per rail for the block and the
+chip together, because their drops add. The block keeps its sign-off figure,
+and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
+worse rail, in run 8 at a power of 45.4 mW on the workload at TT. Run 9 gave
+the same 1.74% at 45.3 mW, with 1.46% on ``VSS``. Both rest on the SRAMs'
+typical views and the SRAM powers of the requirements, so they are estimates.
+The following table shares the limit.
+
+=========================  =====  ==============
+Share                      Drop   At 0.7 V (TT)
+=========================  =====  ==============
+Block, run 8 (estimate)    1.74%  12.2 mV
+Chip grid                  1.26%  8.8 mV
+Limit per rail             3.00%  21.0 mV
+=========================  =====  ==============
+
+Sixteen instances draw about 725 mW on the same workload (run 9, estimate).
+
+5. Clocks and port budgets
+==========================
+
+5.1 Insertion delay and skew
+----------------------------
+
+The ``clk`` tree is rooted at the north middle and runs along the strip, and
+``ring_clk`` has a small tree at the west end. The following table gives, for
+each clock and corner, the insertion delay from the clock pin to the register
+clock pins, with a BUFx4 (RVT) driving the pin as the constraints set it. The
+range, mean and skew come from the clock report of run 8's layout
+(``make clock-report``, with the report's extraction). The mean arrival that
+sign-off measured and the largest offset of a port register from it come from
+run 9. The shift mode gives the same figures. The ECO changed no cell that
+drives a clock net, but 154 of the tree's sinks changed flavour.
+
+============  ======  ==============  =========  =========  ================  ===================
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 9 mean (ps)   Port registers (ps)
+============  ======  ==============  =========  =========  ================  ===================
+``clk``       SS      331.6 to 391.4  353.2      59.8       351.9             9.7
+``clk``       TT      227.0 to 277.1  249.4      50.1       247.6             9.3
+``clk``       FF      168.4 to 212.5  191.1      44.1       188.9             9.4
+``ring_clk``  SS      150.5 to 165.2  163.3      14.6       160.8             3.6
+``ring_clk``  TT      102.2 to 114.2  112.0      12.0       110.0             3.5
+``ring_clk``  FF      74.5 to 85.9    83.2       11.4       81.7              3.2
+============  ======  ==============  =========  =========  ================  ===================
+
+5.2 Port budgets
+----------------
+
+The following table gives the budgets of the symbol, decision and ring
+interfaces, set by the requirements. The minimum delays are zero, and the
+constraints drive the inputs from a BUFx4 (RVT). ``ring_rst_n`` has the budget
+of the ring inputs. The scan ports, ``rst_n`` and the shift mode have the
+budgets of the specification, section 10.3.
+
+==========================  ============  ======  ======  =====
+Ports                       Clock         Input   Output  Load
+==========================  ============  ======  ======  =====
+``s_axis_*`` inputs         ``clk``       440 ps
+``s_axis_tready``           ``clk``               440 ps  4 fF
+``m_axis_*`` outputs        ``clk``               560 ps  20 fF
+``m_axis_tready``           ``clk``       560 ps
+``ring_in_*``               ``ring_clk``  10 ns
+``ring_out_*``              ``ring_clk``          10 ns   10 fF
+==========================  ============  ======  ======  =====
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The constraints take as their reference the register whose
+clock arrives nearest that mean, and the port registers lie within 10 ps of it
+(section 5.1). For the chip this has two consequences.
+
+- The clock pin of the block must be balanced as a sink whose registers lie
+  the mean insertion delay behind it, which for ``clk`` is 353.2 ps at SS,
+  249.4 ps at TT and 191.1 ps at FF.
+- The launching registers of the demodulator and the capturing registers of
+  the router must be clocked when the edge reaches the block's registers on
+  average. Where the demodulator is clocked later than that, the input budget
+  shrinks by the difference. Where it is clocked earlier, the difference must
+  be made up by the demodulator's minimum output delay, because the block
+  assumes a minimum of zero. For the router the directions are reversed.
+
+The same holds for ``ring_clk``, whose 10 ns budgets leave ample room.
+
+The symbol stream is timed on ``clk`` alone. The demodulator must launch it on
+``clk``, or on its 3.2 GHz sample clock in the phase whose edge coincides with
+the rising edge of ``clk``.
+
+6. Resets
+=========
+
+Both resets are active low and act synchronously inside the block. The
+following table gives their minimum lengths, from the specification, section
+10.2, which also states what each reset clears, alone or with the other.
+
+==============  ============  =======================  ============  ==========================
+Reset           Domain        Minimum assertion        Synchronizer  Port timing
+==============  ============  =======================  ============  ==========================
+``rst_n``       ``clk``       8 ``clk`` cycles         two stages    asynchronous, no budget
+``ring_rst_n``  ``ring_clk``  3 ``ring_clk`` cycles    none          ring input budget of 10 ns
+==============  ============  =======================  ============  ==========================
+
+``rst_n`` can come from any reset source of the chip, in any phase.
+``ring_rst_n`` must be launched on ``ring_clk`` by the ring master and reach
+every instance within the ring input budget, because the ring node has no
+synchronizer and takes a beat in the first ``ring_clk`` cycle after the
+release. Held low together for 3 ``ring_clk`` cycles (60 ns), the two resets
+meet both minimums. The first ``clk`` cycle in which ``s_axis_tready`` can be
+high after ``rst_n`` rises is given in the interface specification, section 5.
+While ``scan_en`` is high, the core reset is held off.
+
+7. Register ring
+================
+
+The frame format, the register map and the configuration hand-over are given
+in the interface specification, sections 4.1 to 4.3. The sixteen instances and
+the ring master form one chain. The master drives ``ring_in_*`` of the first
+instance, ``ring_out_*`` of each instance drives ``ring_in_*`` of the next, and
+``ring_out_*`` of the last returns to the master. The master addresses the
+n-th instance along the chain with the hop count n - 1 and learns from the done
+bit of the returning frame that the instance took it (interface specification,
+section 4.1).
+
+Each node registers the ring once, and a byte returns to the master 16
+``ring_clk`` cycles after it left, plus any register that the chip puts on the
+wires between instances. Such a register does not count as a hop.
+``ring_clk`` must be one clock at the master and at all sixteen instances,
+because each link is timed as one instance's output budget followed by the
+next instance's input budget, 10 ns each of the 20 ns period.
+
+8. Scan
+=======
+
+The block has six scan chains, stitched by placement, each taking a slice of
+the strip from west to east. The following table gives them as stitched in run
+8's layout, with the lengths that the scan shift check of its netlist
+(``make scan-check``) found when it passed on all six. The ECO changed no
+connection.
+
+=======  ===============  ================  ==========  ==================  =============
+Chain    Input            Output            Flip-flops  Clocks, in order    Output bits
+=======  ===============  ================  ==========  ==================  =============
+0        ``scan_in[0]``   ``scan_out[0]``   3,497       ``ring_clk``,       inverted
+                                                        ``clk``
+1 to 5   ``scan_in[n]``   ``scan_out[n]``   3,498 each  ``clk``             as shifted in
+=======  ===============  ================  ==========  ==================  =============
+
+Each stage shifts through the inverted output of its scan flip-flop. A chain
+with an odd number of stages, chain 0 here, therefore delivers its bits
+inverted. Chain 0 holds the ring node at the west end and passes from
+``ring_clk`` to ``clk`` through one lockup latch, which is not counted as a
+stage. A load takes 3,498 shift cycles, 35.0 us at 100 MHz.
+
+In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz and holds
+``scan_en`` at 1. The two clocks need no alignment, because the one crossing
+goes through the lockup latch. ``scan_en`` selects the scan input of the
+flip-flops, opens the engines' clock gates through their test enables and holds
+the core reset off. It must be 0 in functional operation. Capture cycles, with
+``scan_en`` at 0, are timed by the functional mode. The order of the flip-flops
+follows the placement and changes with each layout, and test patterns must be
+made from the netlist of the hand-off that the chip integrates.
+
+9. What the block leaves to the chip
+====================================
+
+The following points were not checked at block level, or rest on estimates.
+
+- Outer code. The form of the outer code (feed-forward (7,5), coded-bit order
+  and tail-biting start state) is stated in the specification, section 2.1. It
+  has been confirmed neither by the owner of the payload's waveform nor by a
+  burst from a terminal's own encoder. A burst from a terminal that uses the
+  recursive systematic form of the same code decodes to other information
+  bits.
+- SRAM models. The seven SRAMs have typical-only timing and power views. Their
+  paths carry twice the derate of the standard cells, and the block's timing,
+  power, leakage and IR drop are estimates until real views replace them. The
+  least hold slack of the ECO, +5.6 ps at FF (run 9), ends at an SRAM data
+  input.
+- DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
+  in runs 8 and 9. It also left 32,210 markers unjudged, in 14 rules that
+  stock blocks break too (run 9). The chip's DRC must cover the whole block.
+- SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
+  pins. LVS traced the metal and vias to the cells' pins and extracted no
+  devices, because the kit has no LVS deck.
+- Dynamic IR drop. Only the static drop was checked.
