@@ -483,11 +483,21 @@ that passes from one clock domain to the other does so through a lockup latch.
 11.1 Size
 ---------
 
-The first synthesis at four windows gave 61,356 cells and 20,993 registers,
-about 12,500 um2 of standard cells with scan flip-flops and 4,575 um2 of SRAM.
-The engines are about 6,300 (inner) and 6,700 (outer) cells each, most of it
-the sub-window and boundary stores. Eight windows would roughly double the
-engines, so four windows are nearer to the planned 50,000 cells.
+The requirements estimate about 50,000 cells and accept 2 to 8 windows once a
+trial synthesis gives the area. The first synthesis at four windows gave 61,356
+cells and 20,993 registers, about 12,500 um2 of standard cells with scan
+flip-flops and 4,575 um2 of SRAM (run record "Run r01: first synthesis and the
+window count"). This count is the planned size of the block.
+
+Four windows come nearest to the estimate. The engines are the largest part of
+the cells, about 6,300 (inner) and 6,700 (outer) cells each and 52,000 in all,
+most of it the sub-window and boundary stores. Eight windows double the engines
+and come to about 120,000 cells. Two windows cannot be built from the kit's
+macros, because an extrinsic bank then needs 512 words of 16 bits, which the
+kit lacks, and the SRAMs have no write mask to store half of a wider word
+(design review, finding 6). Even with such a macro, halving the engines would
+leave about 35,000 cells, further below the estimate than four windows are
+above it.
 
 11.2 Outline
 ------------
