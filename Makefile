@@ -133,6 +133,9 @@ vt-share-final:
 # Vt recovery ECO on the routed database (make eco, eco-signoff)
 include eco/eco.mk
 
+# Hand-off views of the ECO's routed database (make handoff, handoff-readback)
+include handoff/handoff.mk
+
 # ============================================================================
 # Checks and figures
 # ============================================================================
