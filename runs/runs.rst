@@ -27,4 +27,6 @@ Run 7 repeated the sign-off with the lockup latch allowed and wrote the
 figure record (``runs/signoff.csv``). Only the crossings failed.
 Run 8 is the sign-off of the frozen RTL, which passed every check.
 Run 9 is the sign-off of the Vt recovery ECO on run 8's layout. It passed
-every check, and its record gives the Vt shares and leakage.
+every check, and its record gives the Vt shares and leakage. The views
+handed to chip integration from the ECO's routed database, and their
+read-back, are described in the record of the hand-off.

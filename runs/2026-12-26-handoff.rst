@@ -1,0 +1,155 @@
+Hand-off views of the Vt recovery ECO
+=====================================
+
+Chip integration takes the block from the routed database of the Vt recovery
+ECO (level ``sccc_dec_vt``). ``make handoff`` writes the views from it into
+``build/handoff``, and ``make handoff-readback`` reads each view back as the
+chip will. This run used the ECO database, its GDS and its sign-off
+parasitics from the last sign-off, at commit ``e35ebd0``, and ran from the
+working tree of commit ``9f48419``. The figures will be refreshed when the
+hand-off runs on the final build.
+
+1. Views
+--------
+
+The views written and their sizes are listed below. ``make handoff`` took
+61 s and the read-back 39 s, at 4 threads.
+
+======================================  ============  =======================================
+File                                    Size          Content
+======================================  ============  =======================================
+``sccc_dec.gds``                        103.2 MB      copy of the ECO's merged GDS
+``sccc_dec.lef``                        41.9 kB       abstract, 235 pins
+``sccc_dec.v``                          16.9 MB       74,840 cells, no taps, fillers or decaps
+``sccc_dec_lvs.v``                      22.9 MB       with supplies and 57,215 decap cells
+``sccc_dec_SS.lib``                     639 kB        functional mode, SS
+``sccc_dec_FF.lib``                     636 kB        functional mode, FF
+``sccc_dec_SS.spef``, ``_TT``, ``_FF``  118.6 MB      sign-off parasitics, each file
+``sccc_dec_func.sdc``                   123 kB        functional mode, ``scan_en`` at 0
+``sccc_dec_shift.sdc``                  123 kB        shift mode, ``scan_en`` at 1
+======================================  ============  =======================================
+
+The abstract check found every signal pin on its edge and layers and both
+supply pins on M8 and M9 alone, and the same 235 ports and directions as the
+LVS netlist. The three SPEF files are byte for byte the same, because the kit
+has one set of extraction rules, so sign-off's SS (maximum RC) and FF (minimum
+RC) parasitics do not differ.
+
+2. Models and constraints
+-------------------------
+
+Each model was written in a session with its own corner alone, from the
+functional SDC without its ``set_driving_cell`` lines. A model written with
+those lines left in came out the same file, so the layout tool does not count
+the driver. The lines stay out for tools that do. The models' setup and hold
+arcs hold the block's 5% derates, but the clock-to-output arcs do not. At SS,
+``s_axis_tvalid`` needs 74.74 ps of setup with the derates and 43.25 ps with
+them unset, and the model gives ``m_axis_tlast`` at 20 fF 554.41 ps where the
+block has 581.62 ps (1.05 x 553.9 ps). The read-back top therefore applies the
+SDC's global cell derates to the model, as the chip's timing will, and the
+integration notes (section 6) state it.
+
+The hand-off SDC is written from the routed database: each mode's SDC is read
+with the clocks propagated and all three corners loaded, then written out.
+Every budget keeps its value and a ``-reference_pin``, which is
+``g_tile[0].u_inner.u_boundary_store.entry[22][6]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_ring.committed_table[6]$_DFFE_PP_/CLK`` for ``ring_clk``. The writer
+named the SS library in each ``set_driving_cell``, which the script takes
+out, since the chip reads other files at FF. The functional file holds
+``scan_en`` at 0 whatever ``SCAN_EN_FREE`` says.
+
+3. Read-back
+------------
+
+The abstract and each model were read as a black box into a generated top,
+placed at (20, 20) um in a die of 377.392 x 136.390 um. All 235 pins have
+shapes on the block's edge, and LEF and Liberty share the same 233 signal
+pins. For 216 ports (every ``s_axis_*`` bit, ``m_axis_*``, ``ring_in_*`` and
+``ring_out_*``), the model's setup and hold, or latest and earliest output
+arrival, were compared with the routed block's own at the same corner, with
+sign-off's parasitics, the same SDC and no clock uncertainty. The following
+table is an excerpt, in ps.
+
+=====================  ======  ========  =======  =======  ==========
+Port                   Corner  Figure    Liberty  Block    Difference
+=====================  ======  ========  =======  =======  ==========
+``s_axis_tdata[0]``    SS      setup     -132.79  -132.79  0.00
+``s_axis_tdata[0]``    SS      hold      230.88   230.88   0.00
+``s_axis_tvalid``      SS      setup     74.74    74.74    0.00
+``s_axis_tlast``       SS      hold      219.71   219.40   +0.31
+``s_axis_tready``      SS      latest    635.80   635.06   +0.74
+``m_axis_tvalid``      SS      latest    695.82   695.06   +0.76
+``m_axis_tdata[0]``    SS      earliest  475.96   476.34   -0.38
+``ring_in_valid``      SS      setup     564.44   564.40   +0.04
+``ring_out_valid``     SS      earliest  579.45   579.58   -0.13
+``s_axis_tvalid``      FF      setup     21.14    21.14    0.00
+``s_axis_tvalid``      FF      hold      123.08   123.08   0.00
+``m_axis_tready``      FF      hold      146.03   146.03   0.00
+``m_axis_tvalid``      FF      latest    341.04   340.64   +0.40
+``ring_out_valid``     FF      earliest  303.32   303.52   -0.20
+=====================  ======  ========  =======  =======  ==========
+
+All 864 figures lie within 1 ps of the block's. The worst are +0.91 ps
+(latest arrival of ``m_axis_tuser[4]`` at SS) and -0.70 ps (earliest of
+``ring_out_data[2]`` at SS):
+
+::
+
+    worst setup     SS +0.71 ps at ring_in_data[1]
+    worst latest    SS +0.91 ps at m_axis_tuser[4]
+    worst earliest  SS -0.70 ps at ring_out_data[2]
+    PASS  SS: 432 port figures within 5.0 ps of the block's, every pin shaped and on the edge
+    PASS  FF: 432 port figures within 5.0 ps of the block's, every pin shaped and on the edge
+
+The netlist, the parasitics and each SDC were timed together, flat, and held
+to the worst slack of the level's sign-off within 2 ps. Every driver with a
+load has parasitics (118 unloaded outputs of full adders have none, as in
+sign-off). The results are given in the following table.
+
+=====  ======  ============  ============  =========  =========
+Mode   Corner  Setup         Sign-off      Hold       Sign-off
+=====  ======  ============  ============  =========  =========
+func   SS      +20.29 ps     +20.55 ps     +20.95 ps  +20.99 ps
+func   TT      +325.12 ps    +325.50 ps    +13.80 ps  +13.79 ps
+func   FF      +416.60 ps    +416.81 ps    +5.65 ps   +5.62 ps
+shift  SS      +4,453.79 ps  +4,453.78 ps  +20.95 ps  +20.99 ps
+shift  FF      +4,522.26 ps  +4,522.25 ps  +5.65 ps   +5.62 ps
+=====  ======  ============  ============  =========  =========
+
+The functional SDC was also read by hand in OpenSTA 3.1.0 with the same
+netlist and parasitics, and gave +20.551 and +20.992 ps at SS, equal to
+sign-off, and +416.619 and +5.619 ps at FF.
+
+The LVS netlist linked against the kit's LEF with 74,833 logic cells, 57,215
+decap cells and 7 SRAMs, every supply pin on ``VDD`` or ``VSS``. KLayout read
+the GDS as one top cell ``sccc_dec`` of 337.392 x 96.390 um with every pin
+labelled. The three SRAM cells in it are empty, as the kit ships them.
+
+4. Self-tests
+-------------
+
+``make handoff-check-selftest`` fails the abstract check on ``clk`` moved to
+M3, ``ring_out_data[0]`` moved to the west edge, ``VDD`` on M7 and
+``scan_in[5]`` left out, and the SDC check on the project's own SDCs (source,
+environment, absolute path) and on a functional SDC without the case analysis
+of ``scan_en``. ``make handoff-readback-selftest`` fails on the FF model read
+as the SS one (``s_axis_tlast`` setup -6.89 ps against 12.35 ps), on an
+abstract without ``scan_in[5]``, on a functional SDC at 1,200 ps, on an LVS
+netlist with one supply pin crossed, and on a GDS against an abstract 300 um
+wide. The first bad model tried, one written with the drivers in its SDC,
+could not serve, since it equals the good one.
+
+5. Not read back or not judged
+------------------------------
+
+- No top routed to the abstract. The whole-die obstructions on M1 to M9 also
+  cover the pin shapes, and the chip's router has not been seen to reach them.
+- The GDS was not merged into a chip, and no DRC or LVS ran on it here. The
+  SRAM cells must be replaced by the memories' own layout.
+- The LVS netlist was linked, but not compared with the GDS by an LVS tool.
+- There is no model of the shift mode and none at TT. ``scan_en`` has no arc,
+  and ``rst_n`` has a plain setup arc, not its asynchronous bound.
+- The models leave out the exceptions between the two clocks, which lie
+  inside the block and touch no port figure.
+- The block figures were taken with the layout tool's timer, which reads the
+  worst setup slack 0.2 to 0.4 ps below sign-off's.
