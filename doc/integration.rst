@@ -34,34 +34,46 @@ typical-only models are estimates.
 2. Hand-off views
 =================
 
-``make handoff`` writes the views into ``build/handoff/``, all of them from the
-ECO's routed database and its sign-off. The following table lists them.
+``make handoff`` writes the views below into ``build/handoff/`` from the routed
+database of the Vt recovery ECO (level ``sccc_dec_vt``) and its sign-off
+parasitics, and ``make handoff-readback`` reads each of them back. The
+following table lists them.
 
-=========================  =====================================================
-View                       Content
-=========================  =====================================================
-GDS                        layout of the block with the standard cells merged
-                           in, without SRAM layout
-LEF                        abstract with the outline, the signal pins on the
-                           edges and layers of section 3 and the supply pins on
-                           M8 and M9 (section 4.1)
-Verilog netlist            the cells without fill and tap cells
-Verilog netlist, supplies  the netlist with ``VDD`` and ``VSS`` pins, for the
-                           chip's LVS
-Liberty                    timing models at SS and at FF
-SPEF                       sign-off's extraction at SS (max RC), TT and FF
-                           (min RC)
-SDC                        one stand-alone file for each mode (``func``,
-                           ``shift``)
-=========================  =====================================================
+==================================================  ======================================================
+File                                                Content
+==================================================  ======================================================
+``sccc_dec.gds``                                    merged layout, a copy of the ECO's GDS
+``sccc_dec.lef``                                    abstract, 337.392 x 96.390 um
+``sccc_dec.v``                                      netlist without taps, fillers and decap cells
+``sccc_dec_lvs.v``                                  netlist with ``VDD`` and ``VSS``, decap cells included
+``sccc_dec_SS.lib``, ``sccc_dec_FF.lib``            timing models of the functional mode
+``sccc_dec_SS.spef``, ``_TT.spef``, ``_FF.spef``    sign-off parasitics at SS (max RC), TT and FF (min RC)
+``sccc_dec_func.sdc``, ``sccc_dec_shift.sdc``       constraints of each mode
+==================================================  ======================================================
 
-Each Liberty model is written in a session that loads the libraries of its
-corner alone, to avoid arcs taken from another corner's tables. Its SDC sets no
-driving cell, because the input transitions in the chip come from the chip's
-drivers. The kit has one set of RC rules for the slow and the fast corner.
-The SS and FF parasitics therefore describe the same wires, and the spread
-between the corners comes from the cells alone. The GDS has no layout for the
-SRAMs, because the kit gives only their LEF and Liberty views (section 9).
+The abstract places the signal pins on the edges and layers of section 3 and
+the supply pins ``VDD`` and ``VSS`` on the M8 and M9 straps (section 4.1).
+Every layer from M1 to M9 is blocked over the whole die, so no wire of the top
+crosses the block. The SRAMs are empty cells in the GDS, as in the kit, and
+must be replaced by the memories' own layout at the chip (section 9).
+
+Each timing model was written in a session with its own corner alone, from the
+functional SDC without its driving cells, with sign-off's parasitics.
+``scan_en`` is held at 0, so it has no arc and the shift mode is not modelled.
+The setup and hold arcs already hold the block's 5% derates, so a check derate
+on the block's instance would count them twice. The clock-to-output arcs are
+written without derates, and the top's cell derate (0.95 early, 1.05 late)
+must apply to the block's instance as to any other cell. ``rst_n`` has a plain
+setup arc to ``clk``, and the chip must keep its own asynchronous bound on it.
+Clock uncertainty is left to the top.
+
+The SDC files need no other file. They are written from the routed database
+of each mode. Their port budgets keep the specification's values and count
+from one register clock pin (``-reference_pin``) that lies nearest the mean
+clock arrival at all three corners, so they apply wherever the block's netlist
+is read. The kit has one set of extraction rules, so the three SPEF files hold
+the same extraction, read with each corner's Liberty, and the spread between
+the corners comes from the cells alone.
 
 3. Pins
 =======

@@ -180,43 +180,3 @@ accepts a transfer while the logic behind it is in reset. The first ``clk``
 cycle in which ``s_axis_tready`` can be high is the fifth after ``rst_n``
 rises, and the node takes a ring beat in the first ``ring_clk`` cycle after
 ``ring_rst_n`` rises.
-
-6. Hand-off views
-=================
-
-The block is handed to chip integration as the views below. ``make handoff``
-writes them into ``build/handoff`` from the routed database of the Vt recovery
-ECO (level ``sccc_dec_vt``) and its sign-off parasitics.
-
-==================================================  ======================================================
-File                                                Content
-==================================================  ======================================================
-``sccc_dec.gds``                                    merged layout, a copy of the ECO's GDS
-``sccc_dec.lef``                                    abstract, 337.392 x 96.390 um
-``sccc_dec.v``                                      netlist without taps, fillers and decap cells
-``sccc_dec_lvs.v``                                  netlist with ``VDD`` and ``VSS``, decap cells included
-``sccc_dec_SS.lib``, ``sccc_dec_FF.lib``            timing models of the functional mode
-``sccc_dec_SS.spef``, ``_TT.spef``, ``_FF.spef``    sign-off parasitics
-``sccc_dec_func.sdc``, ``sccc_dec_shift.sdc``       constraints of each mode
-==================================================  ======================================================
-
-The abstract places the signal pins on the edges and layers of the
-specification (section 11.3) and the supply pins ``VDD`` and ``VSS`` on the M8
-and M9 straps. Every layer from M1 to M9 is blocked over the whole die, so no
-wire of the top crosses the block. The SRAMs are empty cells in the GDS, as in
-the kit, and must be replaced by the memories' own layout at the chip.
-
-Each timing model was written in a session with its own corner alone, from the
-functional SDC without its driving cells. ``scan_en`` is held at 0, so it has no
-arc and the shift mode is not modelled. The setup and hold arcs already hold
-the block's 5% derates, so a check derate on the block's instance would count
-them twice. The clock-to-output arcs are written without derates, and the top's
-cell derate (0.95 early, 1.05 late) must apply to the block's instance as to any
-other cell. ``rst_n`` has a plain setup arc to ``clk``, and the chip must keep
-its own asynchronous bound on it. Clock uncertainty is left to the top.
-
-The SDC files need no other file. Their port budgets keep the specification's
-values and count from one register clock pin (``-reference_pin``) that lies
-nearest the mean clock arrival at all three corners, so they apply wherever the
-block's netlist is read. The kit has one set of extraction rules, so the three
-SPEF files hold the same extraction, read with each corner's Liberty.

@@ -47,7 +47,7 @@ arcs hold the block's 5% derates, but the clock-to-output arcs do not. At SS,
 them unset, and the model gives ``m_axis_tlast`` at 20 fF 554.41 ps where the
 block has 581.62 ps (1.05 x 553.9 ps). The read-back top therefore applies the
 SDC's global cell derates to the model, as the chip's timing will, and the
-integration notes (section 6) state it.
+integration notes (section 2) state it.
 
 The hand-off SDC is written from the routed database: each mode's SDC is read
 with the clocks propagated and all three corners loaded, then written out.
