@@ -166,6 +166,25 @@ clock-report:
 		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
 
+# Worst setup paths at SS and hold paths at FF in each mode, clock arrivals
+# by sink group and the skew of the worst endpoints, from the sign-off
+# parasitics. PATH_DB takes a database in place of the DEF.
+PATH_REPORT   ?= $(BUILD)/path_report
+PATH_DEF      ?= $(FINAL_DEF)
+PATH_DB       ?=
+PATH_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
+.PHONY: path-report
+path-report:
+	mkdir -p $(PATH_REPORT)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+		DEF=$(PATH_DEF) DB=$(PATH_DB) SPEF_DIR=$(PATH_SPEF_DIR) MODE=$$mode CORNER=$$corner \
+			REPORT=$(PATH_REPORT)/$$mode.$$corner.rpt \
+			$(PNR_RUN) -threads $(NUM_CORES) scripts/path_report.tcl \
+			> $(PATH_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL)" $(PATH_REPORT)/$$mode.$$corner.log || { tail -3 $(PATH_REPORT)/$$mode.$$corner.log; status=1; }; \
+	done; done; exit $$status
+
 # Shift of a pattern through every scan chain of the routed netlist.
 SCAN          = build/scan
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
