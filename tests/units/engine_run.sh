@@ -23,6 +23,7 @@ run() {
   shift
   if "$OUT/$name/bench" "$@" > "$OUT/$name.log" 2>&1 && grep -q PASSED "$OUT/$name.log"; then
     grep -h "PASSED" "$OUT/$name.log"
+    grep -h "^ASSERTION" "$OUT/$name.log" || true
   else
     echo "$name FAILED, see $OUT/$name.log"
     failures=$((failures + 1))

@@ -11,3 +11,4 @@ rtl/sccc_inner_projection.sv
 rtl/sccc_inner_channel.sv
 rtl/sccc_inner_phase_sums.sv
 rtl/sccc_inner_engine.sv
+tb/boundary_index_check.sv

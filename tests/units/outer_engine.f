@@ -7,3 +7,4 @@ rtl/sccc_engine_schedule.sv
 rtl/sccc_engine_subwindow_store.sv
 rtl/sccc_engine_boundary_store.sv
 rtl/sccc_outer_engine.sv
+tb/boundary_index_check.sv
