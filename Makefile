@@ -230,7 +230,7 @@ CI_DIR = build/ci
 EQ_DIR = build/eq
 
 .PHONY: flow-ci check-constraints check-constraints-selftest equivalence-ci signoff-bench \
-	signoff-early model-test xcheck unit-tests ci
+	signoff-early model-test xcheck assertions unit-tests ci
 
 # The flow through global placement and its targets.
 flow-ci: place check-floorplan check-constraints vt-share
@@ -277,6 +277,9 @@ model-test:
 
 xcheck:
 	tb/xcheck
+
+assertions:
+	tb/assertions
 
 unit-tests:
 	status=0; for script in tests/units/*_run.sh; do sh $$script || status=1; done; exit $$status
