@@ -120,7 +120,7 @@ gds: final
 # and has a sign-off of its own.
 # SIGNOFF_FLAGS = --record writes both levels' figures to runs/signoff.csv,
 # after a change that moves them.
-OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan xcheck
+OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan xcheck assertions
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
@@ -128,7 +128,8 @@ signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) eco eco-signoff || status=1; \
+	$(MAKE) path-report || status=1; \
+	$(MAKE) eco eco-signoff eco-reports || status=1; \
 	exit $$status
 
 vt-share-final:
@@ -163,11 +164,12 @@ vt-share:
 
 # Skew, insertion delay and clock-pin slew of the routed layout, at every
 # corner and mode; fails where the SDC sets a clock slew limit that is over.
-CLOCK_REPORT = $(BUILD)/clock_report
+CLOCK_REPORT ?= $(BUILD)/clock_report
+CLOCK_DEF    ?= $(FINAL_DEF)
 clock-report:
 	mkdir -p $(CLOCK_REPORT)
 	status=0; for mode in func shift; do for corner in slow typical fast; do \
-		DEF=$(FINAL_DEF) MODE=$$mode CORNER=$$corner SPEF=$(CLOCK_REPORT)/$$mode.$$corner.spef \
+		DEF=$(CLOCK_DEF) MODE=$$mode CORNER=$$corner SPEF=$(CLOCK_REPORT)/$$mode.$$corner.spef \
 			$(PNR_RUN) scripts/clock_report.tcl \
 			> $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
 		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \

@@ -28,7 +28,7 @@ ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco eco-check eco-check-selftest eco-report eco-signoff
+.PHONY: eco eco-check eco-check-selftest eco-report eco-signoff eco-reports
 
 eco: $(ECO_RESULTS)/6_final.gds eco-check eco-report
 
@@ -101,3 +101,12 @@ eco-report:
 # beside another sign-off.
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_vt.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# Clock arrivals at every corner and mode, and the worst paths, of the
+# layout that the chip takes, from the ECO level's sign-off parasitics.
+eco-reports:
+	status=0; \
+	$(MAKE) clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_REPORT=$(ECO)/clock_report || status=1; \
+	$(MAKE) path-report PATH_DEF= PATH_DB=$(ECO_RESULTS)/6_final.odb PATH_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
+		PATH_REPORT=$(ECO)/path_report || status=1; \
+	exit $$status

@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$pin ne "" && [get_property $pin is_clock]} {
+            if {$pin ne "" && [llength [get_property $pin clocks]]} {
                 set drives_clock 1
             }
         }

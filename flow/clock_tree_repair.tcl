@@ -15,6 +15,15 @@ foreach tap $::sram_clock_taps {
     set leaf_net    [[[$block findInst $register] findITerm CLK] getNet]
     set leaf_driver [[$leaf_net getFirstOutput] getInst]
     set trunk_net   [[$leaf_driver findITerm A] getNet]
+
+    # A trunk net with one load has a driver sized for that leaf alone, and
+    # the SRAM's driver would slow it and every register behind it. Such a
+    # net is fed from one level up, through a buffer, so polarity holds.
+    set trunk_output [$trunk_net getFirstOutput]
+    if {$trunk_output ne "NULL" && [llength [$trunk_net getITerms]] == 2
+        && [string match BUF* [[[$trunk_output getInst] getMaster] getName]]} {
+        set trunk_net [[[$trunk_output getInst] findITerm A] getNet]
+    }
     if {[regexp {^(CKINV|INV)} [[$leaf_driver getMaster] getName]]} {
         set master [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
     } else {
