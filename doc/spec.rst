@@ -509,6 +509,10 @@ core of 335.232 x 94.230 um (349 rows of 0.27 um) inside a die of
 needs 312 rows plus a halo of four rows at each end, 320 rows in all, so the
 core has 29 rows to spare.
 
+The outline was sized once, from the netlist of the RTL freeze, and is fixed in
+the floorplan from then on. A later netlist changes only the utilization that
+results, so that the Vt recovery ECO always starts from the frozen outline.
+
 11.3 Placement
 --------------
 
@@ -557,10 +561,16 @@ tiles, crossing the channel-buffer walls on M5 and above. The tree builder
 estimates clock wires on M5 and bounds skew at 30 ps. The SRAM clock pins are
 taken off the net before the tree is built and driven afterwards by a leaf
 buffer of their own, hung from the branch of the nearest register, so that the
-SRAMs are clocked with the registers around them. Each engine's clock gate
-sits in its tile. ``ring_clk`` has a small tree at the west end. After the tree
-the constraints are read again, so that port budgets count from the mean
-register arrival, and timing is repaired.
+SRAMs are clocked with the registers around them. Where that branch's buffer
+drives one leaf alone, it is sized for that leaf, and the SRAM's buffer is hung
+one level higher, so that it slows neither the leaf nor the SRAM. Each engine's
+clock gate sits in its tile. ``ring_clk`` has a small tree at the west end.
+After the tree the constraints are read again, so that port budgets count from
+the mean register arrival, and timing is repaired.
+
+Hold is repaired to a margin of 15 ps at FF, and the Vt recovery ECO keeps
+12 ps. Flat timing of a block inside its top has read hold a few ps worse than
+the block alone, so the block keeps at least 10 ps for the chip.
 
 12.2 Scan
 ---------
