@@ -9,7 +9,9 @@ The architecture plan was reviewed against the requirements before design work
 began. Each finding below was shown with a failing case worked through the plan.
 The specification and the interface specification carry the fixes, and no
 requirement was eased. A second round of cases on the plan was taken along with
-the first implementation. Its findings follow in section 3.
+the first implementation. Its findings follow in section 3. A third round read
+the implementation after both levels had signed off once, and its findings
+follow in section 4.
 
 2. First round
 ==============
@@ -82,4 +84,53 @@ No.   Failing case                                  Severity  Fix               
 15    Sixteen decoders on one ring cannot be        serious   Frames carry a hop count; a node acts on a count of   ring unit test with two chained
       addressed separately, because every node                zero and marks the frame done (interface              nodes
       matches the same register address                       specification 4.1)
+====  ============================================  ========  ====================================================  ==================================
+
+4. Third round
+==============
+
+The cases of the third round came from reading the RTL, the flow and the ECO as
+they stood after the first sign-off of both levels. Each was fixed at its cause,
+and the last column names the run or check that covers it. Run 10 is the
+sign-off from a clean checkout (run record "Closure from a clean checkout").
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+16    The floorplan sized the die from the netlist  serious   Die and core fixed at the figures of the RTL freeze   outline goal of both levels'
+      on every run, so any later netlist moved the            (specification 11.2); the utilization is only         sign-off; run 10 with the changed
+      frozen outline and the ECO's start                      reported                                              RTL kept the outline
+17    The engines' boundary stores were read at     minor     The schedule rests the read index at 0 outside the    bench assertion on every store's
+      index 31 of 31 entries (15 of 15 in the                 internal loads, and the store reads zero past its     read index; equivalence with
+      outer engine) in the first and last                     last entry; this review is the reason for the RTL     paired registers and planted
+      sub-window of every pass. No output                     change after the freeze                               faults (tool notes)
+      depended on it, but the reference held x,
+      so equivalence had to take x as free and
+      a planted gate fault ended with no answer
+18    Hold at FF was +7.2 ps (frozen) and +5.6 ps   serious   Hold repaired to 15 ps in the flow and guarded at     hold at FF of both levels in
+      (ECO); flat timing of a block in its top                12 ps in the ECO (specification 12.1)                 run 10
+      has read hold a few ps worse, so the block
+      can fail hold in the chip
+19    Clock skew of 61 ps stood against the tree    minor     Where a branch buffer drives one leaf alone, the      path report in run 10: skew
+      builder's 30 ps bound with no cause given.              SRAM's clock buffer hangs one level higher            35 ps, and the 40 worst endpoints
+      The SRAM clock buffers of u_chbuf_0 and                 (specification 12.1). The rest comes from ten small   hold no tail register
+      u_chbuf_1 loaded branch buffers sized for               branches with over 300 ps of setup slack, and costs
+      one leaf, which clocked 13 registers and                no slack
+      two SRAMs up to 40 ps late
+20    The Vt recovery ECO swapped the seven SRAM    serious   Clock drivers found by the clocks that reach their    ECO log (7 cells left out); frozen
+      clock buffers to RVT, since its clock test              output pins                                           check of run 10
+      read a pin property that the timer never
+      sets; the SRAMs were clocked about 10 ps
+      later, and the worst hold moved to an SRAM
+      input
+21    The ECO chose the frozen level's parasitics   minor     The ECO reads the frozen level's sign-off             make signoff order; the ECO stops
+      by file date, so its result depended on the             parasitics by name, and make signoff runs that        when they are missing
+      order of runs                                           sign-off first
+22    CI judged constraints and taps early on the   minor     Early sign-off of both levels on the placed layout    CI step of the early sign-off
+      frozen level only
+23    The premises of the two memory mutant         minor     Three assertions bound into the design's stores and   assertion runs of the bench in
+      survivors were checked once with probes                 extrinsic memories (testbench notes, section 6)       CI and make signoff
+24    The size was reported as 25% above the        minor     The planned size is the first synthesis count at      specification 11.1
+      planned 50,000 cells, which was only the                four windows; two and eight windows lie further
+      requirements' estimate                                  from the estimate
 ====  ============================================  ========  ====================================================  ==================================
