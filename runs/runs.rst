@@ -19,6 +19,8 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 7      2026-12-25  71d606d  sign-off       +35.6      0       +6.2      0          0      13,709
 8      2026-12-25  1029993  sign-off       +43.9      0       +7.2      0          0      13,637
 9      2026-12-25  fbdcf64  ECO sign-off   +20.6      0       +5.6      0          0      13,637
+10     2026-12-26  e50b9d1  sign-off       +42.6      0       +12.2     0          0      13,863
+11     2026-12-26  e50b9d1  ECO sign-off   +19.4      0       +12.2     0          0      13,863
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -30,3 +32,9 @@ Run 9 is the sign-off of the Vt recovery ECO on run 8's layout. It passed
 every check, and its record gives the Vt shares and leakage. The views
 handed to chip integration from the ECO's routed database, and their
 read-back, are described in the record of the hand-off.
+Runs 10 and 11 are one ``make signoff`` from a clean checkout, with the
+outline fixed, the boundary stores read in range, hold repaired to 15 ps and
+the SRAM clock buffers hung above single-leaf branches. Both passed every
+check and wrote the figure record (run record "Closure from a clean
+checkout"). The ECO record of release 1.0 gives run 11's Vt shares and
+leakage.
