@@ -22,10 +22,10 @@ Signals use M1 to M7, and the seven SRAMs lie inside the block.
 Both levels are signed off. The figures in these notes come from two runs, and
 each figure is marked with its run.
 
-- Run 8 is the sign-off of the frozen design (run record "Sign-off of the
-  frozen RTL", commit ``1029993``).
-- Run 9 is the sign-off of the ECO on run 8's layout (run record "Vt recovery
-  ECO", section 3, commit ``fbdcf64``).
+- Run 10 is the sign-off of the frozen design from a clean checkout of commit
+  ``e50b9d1`` (run record "Closure from a clean checkout").
+- Run 11 is the sign-off of the ECO on run 10's layout, in the same
+  ``make signoff`` (the same run record, and "ECO record, release 1.0").
 
 Most of them stand in the tables of sections 3.1, 4.2, 5.1 and 8, which are
 replaced from each new sign-off run. Figures that rest on the SRAMs'
@@ -83,23 +83,23 @@ the corners comes from the cells alone.
 
 Each signal pin lies on the edge that the specification gives its interface
 (section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
-M6. The following table gives their spans as placed in run 8's layout, which
+M6. The following table gives their spans as placed in run 10's layout, which
 the ECO left unchanged. Positions are pin centres along the edge, measured from
 the lower-left corner of the die.
 
 =======  ===========================================  ====  ======  ====================
 Edge     Ports                                        Pins  Layers  Span (um)
 =======  ===========================================  ====  ======  ====================
-North    ``clk``, ``rst_n``, ``s_axis_*``             149   M5, M7  x 136.140 to 195.948
-South    ``m_axis_*``                                 51    M5, M7  x 137.580 to 176.912
-West     ``scan_in``, ``scan_en``                     7     M4, M6  y 7.116 to 48.876
-West     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11    M4, M6  y 51.084 to 59.792
-West     ``scan_out``                                 6     M4, M6  y 89.580 to 92.076
-East     ``ring_out_*``                               9     M4, M6  y 48.396 to 61.932
+North    ``clk``, ``rst_n``, ``s_axis_*``             149   M5, M7  x 172.908 to 200.940
+South    ``m_axis_*``                                 51    M5, M7  x 136.976 to 186.348
+West     ``scan_in``, ``scan_en``                     7     M4, M6  y 4.044 to 53.648
+West     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11    M4, M6  y 58.000 to 65.040
+West     ``scan_out``                                 6     M4, M6  y 88.236 to 93.228
+East     ``ring_out_*``                               9     M4, M6  y 54.060 to 67.344
 =======  ===========================================  ====  ======  ====================
 
-``clk`` enters at x = 167.440 um on M7, and ``ring_clk`` at y = 58.572 um on
-M4.
+``clk`` enters at x = 172.908 um on M5, and ``ring_clk`` at y = 63.760 um on
+M6.
 
 The floorplan fixes a region for the pins of each edge. On the north and south
 edges it is the span between the channel-buffer walls, from x = 130.549 to
@@ -141,7 +141,7 @@ edge beside the ring inputs.
 The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
 M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
 1.2 um apart. The following table gives their positions in um, as the power
-grid script sets them and run 8's layout holds them. The count is for each net.
+grid script sets them and run 10's layout holds them. The count is for each net.
 
 =====  ==========  ======  ===================  ===================  =====================
 Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
@@ -164,20 +164,20 @@ carry the supply down to the cell rails, and each SRAM has a macro grid
 The specification allows a static IR drop of 3% per rail for the block and the
 chip together, because their drops add. The block keeps its sign-off figure,
 and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
-worse rail, in run 8 at a power of 45.4 mW on the workload at TT. Run 9 gave
-the same 1.74% at 45.3 mW, with 1.46% on ``VSS``. Both rest on the SRAMs'
+worse rail, in run 11 at a power of 46.1 mW on the workload at TT, 1.75%
+(12.3 mV), with 1.47% on ``VSS``. Run 10 gave the same. Both rest on the SRAMs'
 typical views and the SRAM powers of the requirements, so they are estimates.
 The following table shares the limit.
 
 =========================  =====  ==============
 Share                      Drop   At 0.7 V (TT)
 =========================  =====  ==============
-Block, run 8 (estimate)    1.74%  12.2 mV
-Chip grid                  1.26%  8.8 mV
+Block, run 11 (estimate)   1.75%  12.3 mV
+Chip grid                  1.25%  8.7 mV
 Limit per rail             3.00%  21.0 mV
 =========================  =====  ==============
 
-Sixteen instances draw about 725 mW on the same workload (run 9, estimate).
+Sixteen instances draw about 737 mW on the same workload (run 11, estimate).
 
 5. Clocks and port budgets
 ==========================
@@ -189,22 +189,22 @@ The ``clk`` tree is rooted at the north middle and runs along the strip, and
 ``ring_clk`` has a small tree at the west end. The following table gives, for
 each clock and corner, the insertion delay from the clock pin to the register
 clock pins, with a BUFx4 (RVT) driving the pin as the constraints set it. The
-range, mean and skew come from the clock report of run 8's layout
-(``make clock-report``, with the report's extraction). The mean arrival that
-sign-off measured and the largest offset of a port register from it come from
-run 9. The shift mode gives the same figures. The ECO changed no cell that
-drives a clock net, but 154 of the tree's sinks changed flavour.
+range, mean and skew come from the clock report of the ECO's layout in run 11
+(``make eco-reports``, with the report's own extraction). The mean arrival
+that sign-off measured and the largest offset of a port register from it come
+from run 11 as well. The shift mode gives the same figures. The ECO changed no
+cell that drives a clock net.
 
-============  ======  ==============  =========  =========  ================  ===================
-Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 9 mean (ps)   Port registers (ps)
-============  ======  ==============  =========  =========  ================  ===================
-``clk``       SS      331.6 to 391.4  353.2      59.8       351.9             9.7
-``clk``       TT      227.0 to 277.1  249.4      50.1       247.6             9.3
-``clk``       FF      168.4 to 212.5  191.1      44.1       188.9             9.4
-``ring_clk``  SS      150.5 to 165.2  163.3      14.6       160.8             3.6
-``ring_clk``  TT      102.2 to 114.2  112.0      12.0       110.0             3.5
-``ring_clk``  FF      74.5 to 85.9    83.2       11.4       81.7              3.2
-============  ======  ==============  =========  =========  ================  ===================
+============  ======  ==============  =========  =========  =================  ===================
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 11 mean (ps)   Port registers (ps)
+============  ======  ==============  =========  =========  =================  ===================
+``clk``       SS      336.3 to 373.1  353.5      36.9       348.4              16.7
+``clk``       TT      239.3 to 265.3  251.3      26.1       246.3              11.9
+``clk``       FF      183.2 to 205.2  193.4      22.0       188.7              8.7
+``ring_clk``  SS      167.2 to 178.0  176.0      10.9       173.2              2.5
+``ring_clk``  TT      118.9 to 126.0  123.4      7.0        120.7              2.7
+``ring_clk``  FF      90.8 to 96.7    94.1       5.9        91.5               2.8
+============  ======  ==============  =========  =========  =================  ===================
 
 5.2 Port budgets
 ----------------
@@ -228,12 +228,12 @@ Ports                       Clock         Input   Output  Load
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The constraints take as their reference the register whose
-clock arrives nearest that mean, and the port registers lie within 10 ps of it
+clock arrives nearest that mean, and the port registers lie within 17 ps of it
 (section 5.1). For the chip this has two consequences.
 
 - The clock pin of the block must be balanced as a sink whose registers lie
-  the mean insertion delay behind it, which for ``clk`` is 353.2 ps at SS,
-  249.4 ps at TT and 191.1 ps at FF.
+  the mean insertion delay behind it, which for ``clk`` is 348.4 ps at SS,
+  246.3 ps at TT and 188.7 ps at FF as sign-off measures it (run 11).
 - The launching registers of the demodulator and the capturing registers of
   the router must be clocked when the edge reaches the block's registers on
   average. Where the demodulator is clocked later than that, the input budget
@@ -294,7 +294,7 @@ next instance's input budget, 10 ns each of the 20 ns period.
 
 The block has six scan chains, stitched by placement, each taking a slice of
 the strip from west to east. The following table gives them as stitched in run
-8's layout, with the lengths that the scan shift check of its netlist
+10's layout, with the lengths that the scan shift check of its netlist
 (``make scan-check``) found when it passed on all six. The ECO changed no
 connection.
 
@@ -334,12 +334,12 @@ The following points were not checked at block level, or rest on estimates.
   bits.
 - SRAM models. The seven SRAMs have typical-only timing and power views. Their
   paths carry twice the derate of the standard cells, and the block's timing,
-  power, leakage and IR drop are estimates until real views replace them. The
-  least hold slack of the ECO, +5.6 ps at FF (run 9), ends at an SRAM data
-  input.
+  power, leakage and IR drop are estimates until real views replace them.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
-  in runs 8 and 9. It also left 32,210 markers unjudged, in 14 rules that
-  stock blocks break too (run 9). The chip's DRC must cover the whole block.
+  in runs 10 and 11. It also left 31,105 markers unjudged, in 14 rules that
+  stock blocks break too (run 11). The chip's DRC must cover the whole block.
+- Hold margin. The block keeps +12.2 ps of hold at FF (run 11) for the chip's
+  flat timing, which has read hold a few ps worse than a block alone.
 - SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
   pins. LVS traced the metal and vias to the cells' pins and extracted no
   devices, because the kit has no LVS deck.
