@@ -4,27 +4,28 @@ Hand-off views of the Vt recovery ECO
 Chip integration takes the block from the routed database of the Vt recovery
 ECO (level ``sccc_dec_vt``). ``make handoff`` writes the views from it into
 ``build/handoff``, and ``make handoff-readback`` reads each view back as the
-chip will. This run used the ECO database, its GDS and its sign-off
-parasitics from the last sign-off, at commit ``e35ebd0``, and ran from the
-working tree of commit ``9f48419``. The figures will be refreshed when the
-hand-off runs on the final build.
+chip will. The figures below come from ``make handoff handoff-readback`` in
+the clean checkout of run 11, on its ECO database, GDS and sign-off
+parasitics, with the scripts of commit ``e8f3395``. The first trial of the
+scripts, on the ECO database of run 9, gave the same picture, and its
+figures are not repeated here.
 
 1. Views
 --------
 
 The views written and their sizes are listed below. ``make handoff`` took
-61 s and the read-back 39 s, at 4 threads.
+about a minute and the read-back about five, at 4 threads.
 
 ======================================  ============  =======================================
 File                                    Size          Content
 ======================================  ============  =======================================
-``sccc_dec.gds``                        103.2 MB      copy of the ECO's merged GDS
+``sccc_dec.gds``                        104.8 MB      copy of the ECO's merged GDS
 ``sccc_dec.lef``                        41.9 kB       abstract, 235 pins
-``sccc_dec.v``                          16.9 MB       74,840 cells, no taps, fillers or decaps
-``sccc_dec_lvs.v``                      22.9 MB       with supplies and 57,215 decap cells
-``sccc_dec_SS.lib``                     639 kB        functional mode, SS
-``sccc_dec_FF.lib``                     636 kB        functional mode, FF
-``sccc_dec_SS.spef``, ``_TT``, ``_FF``  118.6 MB      sign-off parasitics, each file
+``sccc_dec.v``                          17.0 MB       77,247 cells, no taps, fillers or decaps
+``sccc_dec_lvs.v``                      23.1 MB       with supplies and 57,068 decap cells
+``sccc_dec_SS.lib``                     627 kB        functional mode, SS
+``sccc_dec_FF.lib``                     618 kB        functional mode, FF
+``sccc_dec_SS.spef``, ``_TT``, ``_FF``  120.9 MB      sign-off parasitics, each file
 ``sccc_dec_func.sdc``                   123 kB        functional mode, ``scan_en`` at 0
 ``sccc_dec_shift.sdc``                  123 kB        shift mode, ``scan_en`` at 1
 ======================================  ============  =======================================
@@ -73,54 +74,63 @@ table is an excerpt, in ps.
 =====================  ======  ========  =======  =======  ==========
 Port                   Corner  Figure    Liberty  Block    Difference
 =====================  ======  ========  =======  =======  ==========
-``s_axis_tdata[0]``    SS      setup     -132.79  -132.79  0.00
-``s_axis_tdata[0]``    SS      hold      230.88   230.88   0.00
-``s_axis_tvalid``      SS      setup     74.74    74.74    0.00
-``s_axis_tlast``       SS      hold      219.71   219.40   +0.31
-``s_axis_tready``      SS      latest    635.80   635.06   +0.74
-``m_axis_tvalid``      SS      latest    695.82   695.06   +0.76
-``m_axis_tdata[0]``    SS      earliest  475.96   476.34   -0.38
-``ring_in_valid``      SS      setup     564.44   564.40   +0.04
-``ring_out_valid``     SS      earliest  579.45   579.58   -0.13
-``s_axis_tvalid``      FF      setup     21.14    21.14    0.00
-``s_axis_tvalid``      FF      hold      123.08   123.08   0.00
-``m_axis_tready``      FF      hold      146.03   146.03   0.00
-``m_axis_tvalid``      FF      latest    341.04   340.64   +0.40
-``ring_out_valid``     FF      earliest  303.32   303.52   -0.20
+``s_axis_tdata[0]``    SS      setup     -131.62  -131.62  0.00
+``s_axis_tdata[0]``    SS      hold      226.35   226.35   0.00
+``s_axis_tvalid``      SS      setup     91.11    91.11    0.00
+``s_axis_tlast``       SS      hold      206.70   206.70   0.00
+``s_axis_tready``      SS      latest    662.04   661.78   +0.26
+``m_axis_tvalid``      SS      latest    683.06   682.92   +0.14
+``m_axis_tready``      SS      setup     44.88    44.88    0.00
+``ring_in_valid``      SS      setup     490.11   490.11   0.00
+``ring_out_valid``     SS      earliest  555.72   556.07   -0.35
+``s_axis_tvalid``      FF      setup     24.19    24.19    0.00
+``s_axis_tvalid``      FF      hold      134.15   134.15   0.00
+``m_axis_tready``      FF      hold      153.95   153.95   0.00
+``m_axis_tvalid``      FF      latest    352.26   352.05   +0.21
+``ring_in_valid``      FF      hold      56.03    56.03    0.00
 =====================  ======  ========  =======  =======  ==========
 
-All 864 figures lie within 1 ps of the block's. The worst are +0.91 ps
-(latest arrival of ``m_axis_tuser[4]`` at SS) and -0.70 ps (earliest of
-``ring_out_data[2]`` at SS):
+All 864 figures lie within 1 ps of the block's. The worst are -0.74 ps
+(earliest arrival of ``ring_out_data[3]`` at SS) and +0.49 ps (latest of
+``m_axis_tdata[16]`` at FF):
 
 ::
 
-    worst setup     SS +0.71 ps at ring_in_data[1]
-    worst latest    SS +0.91 ps at m_axis_tuser[4]
-    worst earliest  SS -0.70 ps at ring_out_data[2]
+    worst setup     SS +0.18 ps at ring_in_data[0]
+    worst latest    SS +0.43 ps at m_axis_tdata[10]
+    worst earliest  SS -0.74 ps at ring_out_data[3]
     PASS  SS: 432 port figures within 5.0 ps of the block's, every pin shaped and on the edge
     PASS  FF: 432 port figures within 5.0 ps of the block's, every pin shaped and on the edge
 
 The netlist, the parasitics and each SDC were timed together, flat, and held
 to the worst slack of the level's sign-off within 2 ps. Every driver with a
-load has parasitics (118 unloaded outputs of full adders have none, as in
-sign-off). The results are given in the following table.
+load has parasitics (143 unloaded outputs have none, as in sign-off). The
+results are given in the following table.
 
 =====  ======  ============  ============  =========  =========
 Mode   Corner  Setup         Sign-off      Hold       Sign-off
 =====  ======  ============  ============  =========  =========
-func   SS      +20.29 ps     +20.55 ps     +20.95 ps  +20.99 ps
-func   TT      +325.12 ps    +325.50 ps    +13.80 ps  +13.79 ps
-func   FF      +416.60 ps    +416.81 ps    +5.65 ps   +5.62 ps
-shift  SS      +4,453.79 ps  +4,453.78 ps  +20.95 ps  +20.99 ps
-shift  FF      +4,522.26 ps  +4,522.25 ps  +5.65 ps   +5.62 ps
+func   SS      +19.42 ps     +19.43 ps     +28.61 ps  +28.59 ps
+func   TT      +329.41 ps    +330.06 ps    +17.62 ps  +17.62 ps
+func   FF      +424.73 ps    +425.10 ps    +12.22 ps  +12.22 ps
+shift  SS      +4,470.03 ps  +4,477.77 ps  +28.61 ps  +28.59 ps
+shift  FF      +4,535.38 ps  +4,539.78 ps  +12.22 ps  +12.22 ps
 =====  ======  ============  ============  =========  =========
 
-The functional SDC was also read by hand in OpenSTA 3.1.0 with the same
-netlist and parasitics, and gave +20.551 and +20.992 ps at SS, equal to
-sign-off, and +416.619 and +5.619 ps at FF.
+The functional mode matches at every corner, but shift setup fails the check,
+by 7.73 ps at SS and 4.40 ps at FF, so ``make handoff-readback`` ends with an
+error. The worst shift path in the layout tool's timer is the half-cycle path
+into the lockup latch (``u_ring.u_malformed_sync.second_stage[6]`` to
+``scan_lockup_0``), which it times below sign-off. The same netlist,
+parasitics and shift SDC read in OpenSTA give sign-off's setup exactly
+(+4,477.77 ps at SS), but a shift hold of +44.54 ps against sign-off's
++28.59 ps, since that timer drops the scan flip-flops' data checks under the
+case analysis of ``scan_en``. Both differences lie in the timers' handling of
+the latch and of conditional checks, not in the views, and both paths keep
+4.47 ns of setup or 28 ps of hold. The check stays as it is and its failure is
+listed as open.
 
-The LVS netlist linked against the kit's LEF with 74,833 logic cells, 57,215
+The LVS netlist linked against the kit's LEF with 77,247 logic cells, 57,068
 decap cells and 7 SRAMs, every supply pin on ``VDD`` or ``VSS``. KLayout read
 the GDS as one top cell ``sccc_dec`` of 337.392 x 96.390 um with every pin
 labelled. The three SRAM cells in it are empty, as the kit ships them.
@@ -128,15 +138,15 @@ labelled. The three SRAM cells in it are empty, as the kit ships them.
 4. Self-tests
 -------------
 
-``make handoff-check-selftest`` fails the abstract check on ``clk`` moved to
-M3, ``ring_out_data[0]`` moved to the west edge, ``VDD`` on M7 and
-``scan_in[5]`` left out, and the SDC check on the project's own SDCs (source,
-environment, absolute path) and on a functional SDC without the case analysis
-of ``scan_en``. ``make handoff-readback-selftest`` fails on the FF model read
-as the SS one (``s_axis_tlast`` setup -6.89 ps against 12.35 ps), on an
-abstract without ``scan_in[5]``, on a functional SDC at 1,200 ps, on an LVS
-netlist with one supply pin crossed, and on a GDS against an abstract 300 um
-wide. The first bad model tried, one written with the drivers in its SDC,
+In the first trial, ``make handoff-check-selftest`` failed the abstract check
+on ``clk`` moved to M3, ``ring_out_data[0]`` moved to the west edge, ``VDD``
+on M7 and ``scan_in[5]`` left out, and the SDC check on the project's own SDCs
+(source, environment, absolute path) and on a functional SDC without the case
+analysis of ``scan_en``. ``make handoff-readback-selftest`` failed on the FF
+model read as the SS one (``s_axis_tlast`` setup -6.89 ps against 12.35 ps),
+on an abstract without ``scan_in[5]``, on a functional SDC at 1,200 ps, on an
+LVS netlist with one supply pin crossed, and on a GDS against an abstract 300
+um wide. The first bad model tried, one written with the drivers in its SDC,
 could not serve, since it equals the good one.
 
 5. Not read back or not judged
