@@ -21,6 +21,8 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 9      2026-12-25  fbdcf64  ECO sign-off   +20.6      0       +5.6      0          0      13,637
 10     2026-12-26  e50b9d1  sign-off       +42.6      0       +12.2     0          0      13,863
 11     2026-12-26  e50b9d1  ECO sign-off   +19.4      0       +12.2     0          0      13,863
+12     2026-12-26  e8f3395  release        +42.6      0       +12.2     0          0      13,863
+13     2026-12-26  e8f3395  ECO release    +19.4      0       +12.2     0          0      13,863
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -38,3 +40,6 @@ the SRAM clock buffers hung above single-leaf branches. Both passed every
 check and wrote the figure record (run record "Closure from a clean
 checkout"). The ECO record of release 1.0 gives run 11's Vt shares and
 leakage.
+Runs 12 and 13 are the release runs of both levels on the build of runs 10
+and 11, which held every figure to the record and passed with nothing open
+(run record "Release 1.0").
