@@ -51,8 +51,8 @@ compare-select and correction in one cycle. The 20 worst setup endpoints are
 all recursions or branch metrics of the engines, between +41.2 and +51.8 ps.
 Clock pessimism gives back 31 to 50 ps of the derated clock paths on them, and
 what it does not give back (the 5% derate below the point where launch and
-capture part) costs them 11 to 38 ps. Sign-off's worst hold at FF is +12.2 ps
-against the report's +11.0 ps on the same input.
+capture part) costs them 11 to 38 ps. Sign-off reads the worst hold at FF as
++12.2 ps, 1.2 ps above the report's figure.
 
 3. Clock skew
 -------------

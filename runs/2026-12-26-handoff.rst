@@ -127,8 +127,11 @@ parasitics and shift SDC read in OpenSTA give sign-off's setup exactly
 +28.59 ps, since that timer drops the scan flip-flops' data checks under the
 case analysis of ``scan_en``. Both differences lie in the timers' handling of
 the latch and of conditional checks, not in the views, and both paths keep
-4.47 ns of setup or 28 ps of hold. The check stays as it is and its failure is
-listed as open.
+4.47 ns of setup or 28 ps of hold. The routed database of run 11, timed in
+the layout tool with the same parasitics and the project's shift SDC (the
+ECO level's path report in ``make eco-reports``), gives the same +4,470.0 ps
+at SS, so the views reproduce the database, and the difference lies between
+the two timers. The check stays as it is and its failure is listed as open.
 
 The LVS netlist linked against the kit's LEF with 77,247 logic cells, 57,068
 decap cells and 7 SRAMs, every supply pin on ``VDD`` or ``VSS``. KLayout read
