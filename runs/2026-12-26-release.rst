@@ -45,7 +45,25 @@ SDC read setup 7.7 ps (SS) and 4.4 ps (FF) below sign-off on the lockup-latch
 path, in the layout tool's timer, so that target ends with an error. The
 failure stays listed as open.
 
-3. Not run
+3. Rebuild from the release
+---------------------------
+
+Runs 14 and 15 are a plain ``make signoff``, followed by ``make handoff``,
+from a clean checkout of commit ``3f4faf3`` with ``build/`` linked to an empty
+folder. Both levels gave ``SIGNOFF PASS``, with the ``record`` check holding
+every figure to the record, every own check passed, and both targets ended
+with exit 0. The final DEF of the frozen level and the hand-off's LEF, both
+Liberty models, netlist and functional SDC are byte for byte those of runs 10
+and 11.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sccc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sccc_dec_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+4. Not run
 ----------
 
 No top was routed to the abstract, and the GDS had no chip-level DRC or LVS.

@@ -23,6 +23,8 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 11     2026-12-26  e50b9d1  ECO sign-off   +19.4      0       +12.2     0          0      13,863
 12     2026-12-26  e8f3395  release        +42.6      0       +12.2     0          0      13,863
 13     2026-12-26  e8f3395  ECO release    +19.4      0       +12.2     0          0      13,863
+14     2026-12-26  3f4faf3  sign-off       +42.6      0       +12.2     0          0      13,863
+15     2026-12-26  3f4faf3  ECO sign-off   +19.4      0       +12.2     0          0      13,863
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -43,3 +45,5 @@ leakage.
 Runs 12 and 13 are the release runs of both levels on the build of runs 10
 and 11, which held every figure to the record and passed with nothing open
 (run record "Release 1.0").
+Runs 14 and 15 are a plain ``make signoff`` from a clean checkout of the
+release, which repeated runs 10 and 11 exactly and held them to the record.
