@@ -52,9 +52,9 @@ Runs 14 and 15 are a plain ``make signoff``, followed by ``make handoff``,
 from a clean checkout of commit ``3f4faf3`` with ``build/`` linked to an empty
 folder. Both levels gave ``SIGNOFF PASS``, with the ``record`` check holding
 every figure to the record, every own check passed, and both targets ended
-with exit 0. The final DEF of the frozen level and the hand-off's LEF, both
+with exit 0. The final DEF of both levels and the hand-off's LEF, both
 Liberty models, netlist and functional SDC are byte for byte those of runs 10
-and 11.
+and 11. The GDS files differ, and were not compared further.
 
 ::
 

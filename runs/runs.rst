@@ -46,4 +46,5 @@ Runs 12 and 13 are the release runs of both levels on the build of runs 10
 and 11, which held every figure to the record and passed with nothing open
 (run record "Release 1.0").
 Runs 14 and 15 are a plain ``make signoff`` from a clean checkout of the
-release, which repeated runs 10 and 11 exactly and held them to the record.
+release, which gave the final DEF of runs 10 and 11 and held every figure
+to the record.
