@@ -43,6 +43,11 @@ foreach tap $::sram_clock_taps {
 }
 global_connect
 detailed_placement
+
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+source [file join [file dirname [info script]] clock_tree_scan.tcl]
 estimate_parasitics -placement
 
 # ============================================================================
