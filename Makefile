@@ -35,7 +35,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts groute route final gds signoff clock-report vt-share-final \
-	check-floorplan check-floorplan-selftest vt-share \
+	pin-plan check-floorplan check-floorplan-selftest vt-share \
 	report-placed pin-access route-trial layout-image flow-ci clean
 
 all: groute check-floorplan
@@ -69,6 +69,12 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(PLACE_HOOKS)
 # ============================================================================
 # Layout
 # ============================================================================
+# The pin plan is written from the DEF of a released layout (PLAN_DEF),
+# which PLAN_LAYOUT names in the plan's banner.
+pin-plan:
+	test -f "$(PLAN_DEF)" && test -n "$(PLAN_LAYOUT)"
+	python3 scripts/pin_plan.py --layout "$(PLAN_LAYOUT)" $(PLAN_DEF) flow/pin_plan.tcl
+
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
 
