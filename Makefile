@@ -55,7 +55,7 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # A new netlist, or a new setting of the floorplan or placement, clears the
 # earlier layout. Hooks of later stages clear only the stages from theirs on.
 PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
-	flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
+	flow/pin_plan.tcl flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
 CTS_HOOKS   = flow/clock_tree.tcl flow/clock_tree_repair.tcl
 ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)

@@ -1,51 +1,57 @@
 # ----------------------------------------------------------------------------
-# pins.tcl: port edges and layers
+# pins.tcl: signal pins fixed at the pin plan
 # ----------------------------------------------------------------------------
-# The flow places the pins with M4 and M6 on the west and east edges and M5
-# and M7 on the north and south edges.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
+# The neighbour blocks are built to the pins of release 1.0, so every signal
+# pin is drawn from the pin plan and fixed, and the pin placer leaves it.
+source [file join [file dirname [info script]] pin_plan.tcl]
 
-# North and south pins stay over the column between the channel-buffer
-# walls, within the middle third, so that no port wire has to pass the
-# narrow gap between a wall's end and the die edge.
-set walls {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^u_chbuf_[01].u_macro$} [string map {\\ {}} [$inst getName]]]} {
-        lappend walls [$inst getBBox]
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Plan against the netlist
+# ============================================================================
+set planned {}
+foreach {name layer edge x1 y1 x2 y2} $pin_plan {
+    dict set planned $name $layer
+}
+set ports {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lappend ports $name
+    if {![dict exists $planned $name]} {
+        lappend unplanned $name
     }
 }
-set inner_left  [tcl::mathfunc::min {*}[lmap wall $walls { $wall xMax }]]
-set inner_right [tcl::mathfunc::max {*}[lmap wall $walls { $wall xMin }]]
-set third_low  [format %.3f [expr {max($die_width / 3, double($inner_left) / $dbu + 2.0)}]]
-set third_high [format %.3f [expr {min(2 * $die_width / 3, double($inner_right) / $dbu - 2.0)}]]
-
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+set stale {}
+foreach name [dict keys $planned] {
+    if {$name ni $ports} {
+        lappend stale $name
+    }
+}
+if {[llength $unplanned] || [llength $stale]} {
+    error "pin plan and netlist differ: no plan for {[lrange $unplanned 0 7]}, no port for {[lrange $stale 0 7]}"
 }
 
 # ============================================================================
-# North: core clock, reset and symbol stream
+# Pins
 # ============================================================================
-set_io_pin_constraint -region top:$third_low-$third_high \
-    -pin_names [port_names {clk rst_n s_axis_*}]
-
-# ============================================================================
-# South: decision stream
-# ============================================================================
-set_io_pin_constraint -region bottom:$third_low-$third_high \
-    -pin_names [port_names {m_axis_*}]
-
-# ============================================================================
-# West: ring in, ring clock and scan
-# ============================================================================
-set_io_pin_constraint -region left:* \
-    -pin_names [port_names {ring_clk ring_rst_n ring_in_* scan_*}]
-
-# ============================================================================
-# East: ring out
-# ============================================================================
-set_io_pin_constraint -region right:* \
-    -pin_names [port_names {ring_out_*}]
+# place_pin draws a pin of even size about its centre, which cannot give
+# the 69 nm M6 and M7 pins of release 1.0. The shape is drawn as planned
+# and marked FIRM, which place_pins treats as fixed.
+foreach {name layer edge x1 y1 x2 y2} $pin_plan {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+        {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    $bpin setPlacementStatus FIRM
+}
+puts "Pins: [llength $ports] signal pins fixed at the pin plan"
