@@ -154,7 +154,8 @@ check-floorplan:
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the layout with u_chbuf_0 unmirrored and
-# on flow settings that route signals on M8.
+# on flow settings that route signals on M8, and on a copy of the layout
+# with clk moved along the north edge, on its layer and within its span.
 BAD = $(BUILD)/bad
 check-floorplan-selftest:
 	mkdir -p $(BAD)
@@ -163,7 +164,11 @@ check-floorplan-selftest:
 	! DEF=$(BAD)/flipped.def FLOW_CONFIG=$(BAD)/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/check.log 2>&1
 	grep -q "FAIL  u_chbuf_0 in MY" $(BAD)/check.log
 	grep -q "FAIL  signal routing up to M7" $(BAD)/check.log
-	grep "FAIL" $(BAD)/check.log
+	sed '/^ *- clk + NET clk /,/;$$/s/\(+ [A-Z]* ( [0-9]*\)[0-9][0-9][0-9] /\1000 /' $(PLACED_DEF) > $(BAD)/moved.def
+	! DEF=$(BAD)/moved.def FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/moved.log 2>&1
+	grep -q "FAIL  [0-9]* signal pins fixed on the layer and rectangle of the pin plan (1 not: {clk (M5 " $(BAD)/moved.log
+	grep -q "PASS  [0-9]* signal pins on their edge, span and layer" $(BAD)/moved.log
+	grep "FAIL" $(BAD)/check.log $(BAD)/moved.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)

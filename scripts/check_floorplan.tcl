@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
-# Reads DEF (placed layout) and FLOW_CONFIG (the flow's config.mk); prints a
-# line for each target and exits 1 if any is missed.
+# Reads DEF (placed layout), FLOW_CONFIG (the flow's config.mk) and the pin
+# plan; prints a line for each target and exits 1 if any is missed.
 source [file join [file dirname [info script]] .. flow scan_trace.tcl]
+source [file join [file dirname [info script]] .. flow pin_plan.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -284,6 +285,40 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {[llength $misplaced] == 0}] \
     "$pin_count signal pins on their edge, span and layer ([llength $misplaced] not: [lrange $misplaced 0 7])"
+
+# Every signal pin is fixed on the layer and rectangle of the pin plan.
+set planned {}
+foreach {name layer edge x1 y1 x2 y2} $pin_plan {
+    dict set planned $name [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]]
+}
+set off_plan {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [plain_name $bterm]
+    set pins [$bterm getBPins]
+    if {![dict exists $planned $name]} {
+        lappend off_plan "$name (not planned)"
+        continue
+    }
+    set boxes [concat {*}[lmap bpin $pins { $bpin getBoxes }]]
+    if {[llength $boxes] != 1} {
+        lappend off_plan "$name ([llength $boxes] shapes)"
+    } else {
+        set box [lindex $boxes 0]
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$shape ne [dict get $planned $name]} {
+            lappend off_plan [format "%s (%s %.3f %.3f)" $name [lindex $shape 0] [um [lindex $shape 1]] [um [lindex $shape 2]]]
+        } elseif {[[lindex $pins 0] getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend off_plan "$name ([[lindex $pins 0] getPlacementStatus])"
+        }
+    }
+    dict unset planned $name
+}
+lappend off_plan {*}[lmap name [dict keys $planned] { string cat $name " (no port)" }]
+report [expr {[llength $off_plan] == 0}] \
+    "$pin_count signal pins fixed on the layer and rectangle of the pin plan ([llength $off_plan] not: [lrange $off_plan 0 7])"
 
 foreach net {VDD VSS} {
     set layers {}
