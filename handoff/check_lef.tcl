@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# check_lef.tcl: pin edges and layers of the abstract
+# check_lef.tcl: pins of the abstract by edge, layer and plan
 # ----------------------------------------------------------------------------
 # Reads LEF (the abstract) and NETLIST (the netlist with supply ports).
-# Fails where a pin lies off its edge or layers, or where the abstract and
-# the netlist differ in ports or directions.
+# Fails where a pin lies off its edge or layers or off the pin plan, or where
+# the abstract and the netlist differ in ports or directions.
+source [file join [file dirname [info script]] .. flow pin_plan.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $::env(LEF)
@@ -100,6 +102,49 @@ foreach mterm [$master getMTerms] {
 }
 
 # ============================================================================
+# Signal pins against the pin plan
+# ============================================================================
+# The abstract's origin is the die's lower-left corner, so its shapes compare
+# with the plan as they stand.
+proc shape_text {layer corners} {
+    return [format "%s %.3f %.3f %.3f %.3f" $layer {*}$corners]
+}
+
+set planned {}
+foreach {name layer edge x1 y1 x2 y2} $pin_plan {
+    dict set planned $name [shape_text $layer [list $x1 $y1 $x2 $y2]]
+}
+
+set matched 0
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $planned $name]} {
+        fail "$name is not in the pin plan"
+        continue
+    }
+    set plan [dict get $planned $name]
+    dict unset planned $name
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+            lappend shapes [shape_text [[$box getTechLayer] getName] $corners]
+        }
+    }
+    if {$shapes ne [list $plan]} {
+        fail "$name lies at [join $shapes {, }], the pin plan gives $plan"
+        continue
+    }
+    incr matched
+}
+foreach name [dict keys $planned] {
+    fail "$name of the pin plan has no pin in the abstract"
+}
+
+# ============================================================================
 # Ports against the netlist
 # ============================================================================
 set file [open $::env(NETLIST)]
@@ -138,3 +183,4 @@ if {$failed} {
     exit 1
 }
 puts "PASS  $checked pins on the edges and layers of the specification, as in the netlist"
+puts "PASS  $matched signal pins on the layer and rectangle of the pin plan"

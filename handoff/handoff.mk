@@ -93,13 +93,15 @@ handoff-sdc: handoff-inputs
 	sh handoff/check_sdc.sh $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 
 # The checks must fail on an abstract with clk on M3, ring_out_data[0] on
-# the west edge, VDD on M7 and scan_in[5] left out, on the project's own
-# SDCs, and on a functional SDC that leaves scan_en free.
+# the west edge, ring_clk 1 um below its place in the pin plan, VDD on M7
+# and scan_in[5] left out, on the project's own SDCs, and on a functional
+# SDC that leaves scan_en free.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-check-selftest:
 	mkdir -p $(HANDOFF_BAD)
 	sed -e '/^  PIN clk$$/,/^  END clk$$/s/LAYER M[57] ;/LAYER M3 ;/' \
 		-e '/^  PIN ring_out_data\[0\]$$/,/^  END /s/RECT .*/RECT 0 40 0.024 40.1 ;/' \
+		-e '/^  PIN ring_clk$$/,/^  END ring_clk$$/s/RECT .*/RECT  0 62.744 0.069 62.776 ;/' \
 		-e '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M8 ;/LAYER M7 ;/' \
 		-e '/^  PIN scan_in\[5\]$$/,/^  END scan_in\[5\]$$/d' \
 		$(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
@@ -107,6 +109,7 @@ handoff-check-selftest:
 		$(PNR_RUN) handoff/check_lef.tcl > $(HANDOFF_BAD)/check_lef.log 2>&1
 	grep -q "FAIL  clk lies on M3" $(HANDOFF_BAD)/check_lef.log
 	grep -q "FAIL  ring_out_data\[0\] has a shape off the east edge" $(HANDOFF_BAD)/check_lef.log
+	grep -q "FAIL  ring_clk lies at M6 0.000 62.744 0.069 62.776, the pin plan gives M6 " $(HANDOFF_BAD)/check_lef.log
 	grep -q "FAIL  VDD lies on M7, M9" $(HANDOFF_BAD)/check_lef.log
 	grep -q "FAIL  scan_in\[5\] of the netlist has no pin" $(HANDOFF_BAD)/check_lef.log
 	grep "FAIL" $(HANDOFF_BAD)/check_lef.log
@@ -123,10 +126,11 @@ handoff-check-selftest:
 # ============================================================================
 # Read-back
 # ============================================================================
-# Each view is read once as the chip reads it: the abstract and each model
-# as a black box in a small top, whose port figures are held to the routed
-# block's; the netlist, parasitics and SDC in flat timing against sign-off;
-# the LVS netlist against the kit's LEF; the GDS in KLayout.
+# Each view is read once as the chip reads it: the abstract's pins against
+# the pin plan and the netlist; the abstract and each model as a black box in
+# a small top, whose port figures are held to the routed block's; the
+# netlist, parasitics and SDC in flat timing against sign-off; the LVS
+# netlist against the kit's LEF; the GDS in KLayout.
 HANDOFF_PORTS = s_axis_* m_axis_* ring_in_* ring_out_*
 READBACK      = $(HANDOFF_WORK)/readback
 
@@ -136,6 +140,9 @@ handoff-readback: handoff-inputs $(UNDRIVEN_SDC)
 	done
 	mkdir -p $(READBACK)
 	status=0; \
+	LEF=$(HANDOFF)/$(DESIGN).lef NETLIST=$(HANDOFF)/$(DESIGN)_lvs.v \
+		$(PNR_RUN) handoff/check_lef.tcl > $(READBACK)/pins.log 2>&1 || status=1; \
+	grep -E "^(macro|PASS|FAIL)" $(READBACK)/pins.log || status=1; \
 	for pair in slow:SS fast:FF; do \
 		corner=$${pair%:*}; tag=$${pair#*:}; \
 		ODB=$(HANDOFF_DB) CORNER=$$corner SPEF=$(HANDOFF_SPEF_DIR)/$$tag.spef SDC=$(UNDRIVEN_SDC) \
