@@ -101,12 +101,13 @@ East     ``ring_out_*``                               9     M4, M6  y 54.060 to 
 ``clk`` enters at x = 172.908 um on M5, and ``ring_clk`` at y = 63.760 um on
 M6.
 
-The floorplan fixes a region for the pins of each edge. On the north and south
-edges it is the span between the channel-buffer walls, from x = 130.549 to
-206.843 um, and on the west and east edges it is the whole edge. The pin placer
-orders the pins within the region, and a new layout can move a pin inside it.
-The chip must take the positions from the LEF of the hand-off that it
-integrates.
+Every signal pin is fixed at its place in release 1.0, on the same layer and
+with the same shape, because the demodulator bank is built to those positions.
+The floorplan draws the pins from a pin plan that was written from the release
+1.0 layout, and the pin placer leaves them where they are. The floorplan check
+of the placed layout and the read-back of the abstract compare every pin with
+the plan to the nanometre. The chip takes the positions from the LEF of the
+hand-off that it integrates.
 
 3.2 North edge
 --------------
