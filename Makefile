@@ -35,7 +35,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan place cts groute route final gds signoff clock-report vt-share-final \
-	check-floorplan check-floorplan-selftest vt-share \
+	pin-plan check-floorplan check-floorplan-selftest vt-share \
 	report-placed pin-access route-trial layout-image flow-ci clean
 
 all: groute check-floorplan
@@ -55,7 +55,7 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # A new netlist, or a new setting of the floorplan or placement, clears the
 # earlier layout. Hooks of later stages clear only the stages from theirs on.
 PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
-	flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
+	flow/pin_plan.tcl flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
 CTS_HOOKS   = flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_tree_scan.tcl
 ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
@@ -69,6 +69,12 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(PLACE_HOOKS)
 # ============================================================================
 # Layout
 # ============================================================================
+# The pin plan is written from the DEF of a released layout (PLAN_DEF),
+# which PLAN_LAYOUT names in the plan's banner.
+pin-plan:
+	test -f "$(PLAN_DEF)" && test -n "$(PLAN_LAYOUT)"
+	python3 scripts/pin_plan.py --layout "$(PLAN_LAYOUT)" $(PLAN_DEF) flow/pin_plan.tcl
+
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
 
@@ -148,7 +154,8 @@ check-floorplan:
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the layout with u_chbuf_0 unmirrored and
-# on flow settings that route signals on M8.
+# on flow settings that route signals on M8, and on a copy of the layout
+# with clk moved along the north edge, on its layer and within its span.
 BAD = $(BUILD)/bad
 check-floorplan-selftest:
 	mkdir -p $(BAD)
@@ -157,7 +164,11 @@ check-floorplan-selftest:
 	! DEF=$(BAD)/flipped.def FLOW_CONFIG=$(BAD)/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/check.log 2>&1
 	grep -q "FAIL  u_chbuf_0 in MY" $(BAD)/check.log
 	grep -q "FAIL  signal routing up to M7" $(BAD)/check.log
-	grep "FAIL" $(BAD)/check.log
+	sed '/^ *- clk + NET clk /,/;$$/s/\(+ [A-Z]* ( [0-9]*\)[0-9][0-9][0-9] /\1000 /' $(PLACED_DEF) > $(BAD)/moved.def
+	! DEF=$(BAD)/moved.def FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/moved.log 2>&1
+	grep -q "FAIL  [0-9]* signal pins fixed on the layer and rectangle of the pin plan (1 not: {clk (M5 " $(BAD)/moved.log
+	grep -q "PASS  [0-9]* signal pins on their edge, span and layer" $(BAD)/moved.log
+	grep "FAIL" $(BAD)/check.log $(BAD)/moved.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)
