@@ -194,6 +194,24 @@ path-report:
 		grep -E "^(PASS|FAIL)" $(PATH_REPORT)/$$mode.$$corner.log || { tail -3 $(PATH_REPORT)/$$mode.$$corner.log; status=1; }; \
 	done; done; exit $$status
 
+# Where the power of a signed-off level goes: sign-off groups and units,
+# one table file each. The ECO level is the default. The frozen level takes
+# POWER_SIGNOFF=$(SIGNOFF_OUT) and POWER_LIMITS=signoff/$(DESIGN).limits.toml.
+POWER_REPORT  ?= $(BUILD)/power_report
+POWER_SIGNOFF ?= $(ECO_SIGNOFF)
+POWER_LIMITS  ?= signoff/$(DESIGN)_vt.limits.toml
+POWER_ENV      = SIGNOFF_DIR=$(POWER_SIGNOFF) LIMITS=$(POWER_LIMITS)
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(POWER_REPORT)
+	status=0; \
+	for report in power_groups; do \
+		$(POWER_ENV) REPORT=$(POWER_REPORT)/$$report.txt tclsh scripts/$$report.tcl \
+			> $(POWER_REPORT)/$$report.log 2>&1 || status=1; \
+		cat $(POWER_REPORT)/$$report.log; \
+	done; exit $$status
+
 # Shift of a pattern through every scan chain of the routed netlist.
 SCAN          = build/scan
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
