@@ -195,8 +195,9 @@ path-report:
 	done; done; exit $$status
 
 # Where the power of a signed-off level goes: sign-off groups and units,
-# one table file each. The ECO level is the default. The frozen level takes
-# POWER_SIGNOFF=$(SIGNOFF_OUT) and POWER_LIMITS=signoff/$(DESIGN).limits.toml.
+# and SRAM accesses, one table file each. The ECO level is the default.
+# The frozen level takes POWER_SIGNOFF=$(SIGNOFF_OUT) and
+# POWER_LIMITS=signoff/$(DESIGN).limits.toml.
 POWER_REPORT  ?= $(BUILD)/power_report
 POWER_SIGNOFF ?= $(ECO_SIGNOFF)
 POWER_LIMITS  ?= signoff/$(DESIGN)_vt.limits.toml
@@ -206,7 +207,7 @@ POWER_ENV      = SIGNOFF_DIR=$(POWER_SIGNOFF) LIMITS=$(POWER_LIMITS)
 power-report:
 	mkdir -p $(POWER_REPORT)
 	status=0; \
-	for report in power_groups; do \
+	for report in power_groups sram_accesses; do \
 		$(POWER_ENV) REPORT=$(POWER_REPORT)/$$report.txt tclsh scripts/$$report.tcl \
 			> $(POWER_REPORT)/$$report.log 2>&1 || status=1; \
 		cat $(POWER_REPORT)/$$report.log; \
