@@ -195,7 +195,7 @@ path-report:
 	done; done; exit $$status
 
 # Where the power of a signed-off level goes: sign-off groups and units, the
-# clock network and SRAM accesses, one table file each. The
+# clock network, hold buffers and SRAM accesses, one table file each. The
 # ECO level is the default. The frozen level takes POWER_SIGNOFF=$(SIGNOFF_OUT),
 # POWER_DB=$(RESULTS)/6_final.odb and POWER_LIMITS=signoff/$(DESIGN).limits.toml.
 POWER_REPORT  ?= $(BUILD)/power_report
@@ -203,7 +203,7 @@ POWER_SIGNOFF ?= $(ECO_SIGNOFF)
 POWER_DB      ?= $(ECO_RESULTS)/6_final.odb
 POWER_LIMITS  ?= signoff/$(DESIGN)_vt.limits.toml
 POWER_THREADS ?= 2
-POWER_ENV      = SIGNOFF_DIR=$(POWER_SIGNOFF) DB=$(POWER_DB) LIMITS=$(POWER_LIMITS)
+POWER_ENV      = SIGNOFF_DIR=$(POWER_SIGNOFF) DB=$(POWER_DB) LIMITS=$(POWER_LIMITS) SDC=$(FUNC_SDC)
 
 .PHONY: power-report
 power-report:
@@ -214,7 +214,7 @@ power-report:
 			> $(POWER_REPORT)/$$report.log 2>&1 || status=1; \
 		cat $(POWER_REPORT)/$$report.log; \
 	done; \
-	for report in clock_power; do \
+	for report in clock_power hold_buffers; do \
 		$(POWER_ENV) REPORT=$(POWER_REPORT)/$$report.txt $(PNR_RUN) -threads $(POWER_THREADS) scripts/$$report.tcl \
 			> $(POWER_REPORT)/$$report.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL)" $(POWER_REPORT)/$$report.log || { tail -3 $(POWER_REPORT)/$$report.log; status=1; }; \
