@@ -205,7 +205,7 @@ POWER_LIMITS  ?= signoff/$(DESIGN)_vt.limits.toml
 POWER_THREADS ?= 2
 POWER_ENV      = SIGNOFF_DIR=$(POWER_SIGNOFF) DB=$(POWER_DB) LIMITS=$(POWER_LIMITS) SDC=$(FUNC_SDC)
 
-.PHONY: power-report
+.PHONY: power-report power-report-selftest
 power-report:
 	mkdir -p $(POWER_REPORT)
 	status=0; \
@@ -219,6 +219,33 @@ power-report:
 			> $(POWER_REPORT)/$$report.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL)" $(POWER_REPORT)/$$report.log || { tail -3 $(POWER_REPORT)/$$report.log; status=1; }; \
 	done; exit $$status
+
+# Every report must fail on a bad input: a power table whose last line is
+# cut short, an activity line that can't be read, and a missing database.
+POWER_BAD   = $(POWER_REPORT)/bad
+POWER_FILES = report.json power/instances.tsv power/clocks.log activity/activity.tcl activity/run.log
+power-report-selftest:
+	rm -rf $(POWER_BAD)
+	for copy in cut garbled; do \
+		mkdir -p $(POWER_BAD)/$$copy/power $(POWER_BAD)/$$copy/activity; \
+		for file in $(POWER_FILES); do ln -s $(abspath $(POWER_SIGNOFF))/$$file $(POWER_BAD)/$$copy/$$file; done; \
+	done
+	rm $(POWER_BAD)/cut/power/instances.tsv $(POWER_BAD)/garbled/activity/activity.tcl
+	head -n 5000 $(POWER_SIGNOFF)/power/instances.tsv | sed '$$s/\t[^\t]*$$//' > $(POWER_BAD)/cut/power/instances.tsv
+	sed '1000s/{.*}/{0.5}/' $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_BAD)/garbled/activity/activity.tcl
+	! SIGNOFF_DIR=$(POWER_BAD)/cut LIMITS=$(POWER_LIMITS) REPORT=$(POWER_BAD)/groups.txt \
+		tclsh scripts/power_groups.tcl > $(POWER_BAD)/groups.log 2>&1
+	! SIGNOFF_DIR=$(POWER_BAD)/cut DB=$(POWER_DB) REPORT=$(POWER_BAD)/clock.txt \
+		$(PNR_RUN) scripts/clock_power.tcl > $(POWER_BAD)/clock.log 2>&1
+	! SIGNOFF_DIR=$(POWER_BAD)/garbled REPORT=$(POWER_BAD)/sram.txt \
+		tclsh scripts/sram_accesses.tcl > $(POWER_BAD)/sram.log 2>&1
+	! SIGNOFF_DIR=$(POWER_SIGNOFF) DB=$(POWER_BAD)/missing.odb SDC=$(FUNC_SDC) REPORT=$(POWER_BAD)/hold.txt \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(POWER_BAD)/hold.log 2>&1
+	grep -q "FAIL  .*/cut/power/instances.tsv line 5000 can't be read" $(POWER_BAD)/groups.log
+	grep -q "FAIL  .*/cut/power/instances.tsv line 5000 can't be read" $(POWER_BAD)/clock.log
+	grep -q "FAIL  .*/garbled/activity/activity.tcl line 1000 can't be read" $(POWER_BAD)/sram.log
+	grep -q "FAIL  .*/missing.odb is missing" $(POWER_BAD)/hold.log
+	grep -h "^FAIL" $(POWER_BAD)/*.log
 
 # Shift of a pattern through every scan chain of the routed netlist.
 SCAN          = build/scan
