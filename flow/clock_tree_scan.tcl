@@ -73,20 +73,27 @@ for {set index 0} {$index < 6} {incr index} {
         set net [[$inst findITerm $output] getNet]
     }
 
-    # The scan output is reached from the last flop through repeaters: the
-    # first of them, seen from the flop, is moved to the new last flop.
+    # The scan output is reached from the last flop through repeaters. The
+    # part of that path that serves scan_out alone moves to the new last
+    # flop; a repeater that also drives logic stays on the old one.
     set end_pin [$block findBTerm "scan_out\[$index\]"]
     set end_net [$end_pin getNet]
     while 1 {
         set driver [scan_trace::driver $end_net]
-        if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]} {
+        if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]
+            || [llength [$end_net getITerms]] + [llength [$end_net getBTerms]] != 2} {
             break
         }
         set end_pin [scan_trace::single_input [$driver getInst]]
         set end_net [$end_pin getNet]
     }
-    if {$end_net ne $net} {
-        utl::error FLW 932 "Scan chain $index does not end at scan_out\[$index\]."
+    set source $end_net
+    while {$source ne $net} {
+        set driver [scan_trace::driver $source]
+        if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]} {
+            utl::error FLW 932 "Scan chain $index does not end at scan_out\[$index\]."
+        }
+        set source [[scan_trace::single_input [$driver getInst]] getNet]
     }
 
     # ==========================================================================
