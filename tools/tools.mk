@@ -16,6 +16,10 @@ SYNTH_ENV       = TMPDIR=/tmp
 PNR_EXE         = /usr/local/bin/laypnr
 PNR_RUN         = $(PNR_EXE) -no_init -exit
 
+# Hold repair in the flow's hooks: only ends that miss the margin get
+# delay, and nothing is kept in hand at ends that already meet it.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # ============================================================================
 # Simulation
 # ============================================================================
