@@ -56,7 +56,7 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # earlier layout. Hooks of later stages clear only the stages from theirs on.
 PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
 	flow/pin_plan.tcl flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
-CTS_HOOKS   = flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_tree_scan.tcl
+CTS_HOOKS   = flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_tree_scan.tcl tools/tools.mk
 ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 

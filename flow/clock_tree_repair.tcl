@@ -64,7 +64,9 @@ report_checks -path_delay min -digits 1
 # ============================================================================
 # Setup and hold repair
 # ============================================================================
-repair_timing_helper
+# The tool include may add options to the hold repair.
+set hold_repair_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing_helper {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 

@@ -63,9 +63,11 @@ export CTS_ARGS               = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC_FILE       = $(SDC_FILE)
 
-# Hold is repaired to 15 ps, so that sign-off at FF reads 10 ps or more:
-# flat timing at the chip has read hold a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired to 18 ps, and only at ends below that, so that sign-off
+# at FF reads 10 ps or more: the routed and extracted layout reads up to
+# 7 ps less than the global routes, and flat timing at the chip has read
+# hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN      = 18
 
 # ============================================================================
 # Routing

@@ -14,3 +14,15 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
+
+# ============================================================================
+# Repair after global routing
+# ============================================================================
+# The stage's own repair takes the hold options of the repair after the
+# tree, which the tool include may set.
+if {[info exists ::env(HOLD_REPAIR_ARGS)] && [info commands repair_timing_stage] eq ""} {
+    rename repair_timing_helper repair_timing_stage
+    proc repair_timing_helper {args} {
+        repair_timing_stage {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    }
+}
