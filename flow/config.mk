@@ -63,11 +63,15 @@ export CTS_ARGS               = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC_FILE       = $(SDC_FILE)
 
-# Hold is repaired to 18 ps, and only at ends below that, so that sign-off
-# at FF reads 10 ps or more: the routed and extracted layout reads up to
-# 7 ps less than the global routes, and flat timing at the chip has read
+# Hold is repaired to 20 ps, and only at ends below that, so that sign-off
+# at FF reads 10 ps or more: the routed and extracted layout has read up to
+# 8 ps less than the global routes, and flat timing at the chip has read
 # hold a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN      = 18
+export HOLD_SLACK_MARGIN      = 20
+
+# Setup is repaired to 25 ps, so that the recursion loops keep their slack
+# at sign-off wherever hold buffers and routing land.
+export SETUP_SLACK_MARGIN     = 25
 
 # ============================================================================
 # Routing
