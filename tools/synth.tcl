@@ -49,7 +49,10 @@ read_rtl -top sccc_dec {*}$source_files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Enables with enough bits behind them get kit clock gates where that pays.
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_R
+# A gate may take up to 48 bits, so that a 40-bit metric set of an outer
+# engine hangs on one gate: fewer gates and leaf buffers draw less clock
+# power, and launch and capture of a recursion share their clock path.
+set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -max_bits 48
 
 # ============================================================================
 # Build and write
