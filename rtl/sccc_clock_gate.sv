@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// sccc_clock_gate.sv: engine clock gate on the kit ICG cell
+// sccc_clock_gate.sv: engine and SRAM clock gate on the kit ICG
 // ----------------------------------------------------------------------------
 
 module sccc_clock_gate (

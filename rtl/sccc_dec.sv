@@ -145,6 +145,7 @@ module sccc_dec
   // The loader and the fetch never own the same half
   sccc_sram_256x128 u_chbuf_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (fetch_read[0]),
     .write      (loader_write[0]),
     .address    (loader_write[0] ? loader_address : fetch_address),
@@ -154,6 +155,7 @@ module sccc_dec
 
   sccc_sram_256x128 u_chbuf_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (fetch_read[1]),
     .write      (loader_write[1]),
     .address    (loader_write[1] ? loader_address : fetch_address),
@@ -239,6 +241,7 @@ module sccc_dec
 
   sccc_sram_128x64 u_phase (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (phase_read),
     .write      (phase_write),
     .address    (phase_address),
@@ -360,6 +363,7 @@ module sccc_dec
 
   sccc_sram_256x32 u_i2o_even (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (i2o_read[0]),
     .write      (i2o_write[0]),
     .address    (i2o_address[0]),
@@ -369,6 +373,7 @@ module sccc_dec
 
   sccc_sram_256x32 u_i2o_odd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (i2o_read[1]),
     .write      (i2o_write[1]),
     .address    (i2o_address[1]),
@@ -378,6 +383,7 @@ module sccc_dec
 
   sccc_sram_256x32 u_o2i_even (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (o2i_read[0]),
     .write      (o2i_write[0]),
     .address    (o2i_address[0]),
@@ -387,6 +393,7 @@ module sccc_dec
 
   sccc_sram_256x32 u_o2i_odd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (o2i_read[1]),
     .write      (o2i_write[1]),
     .address    (o2i_address[1]),

@@ -4,6 +4,7 @@
 
 module sccc_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   address,
@@ -18,6 +19,7 @@ module sccc_sram_256x128 (
   logic [127:0] macro_read_data;
   logic         read_issued;
   logic         read_returned;
+  logic         macro_clock;
 
   // Macro inputs
   always_ff @(posedge clk) begin
@@ -31,12 +33,22 @@ module sccc_sram_256x128 (
     end
   end
 
+  // The macro's view charges clock energy on every edge, enabled or not,
+  // so the macro is clocked only at edges where ce_in is high. The gate
+  // takes chip_enable itself, the register that drives ce_in.
+  sccc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (macro_read_data),
     .addr_in (macro_address),
     .we_in   (write_enable),
     .wd_in   (macro_write_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (chip_enable)
   );
 
