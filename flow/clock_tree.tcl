@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree.tcl: clock wires and SRAM clock pins before the tree
+# clock_tree.tcl: clock wires and SRAM clock gates before the tree
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -10,13 +10,14 @@
 set_wire_rc -clock -layer M5
 
 # ============================================================================
-# SRAM clock pins
+# SRAM clock gates
 # ============================================================================
-# The tree builder would put the seven SRAMs on a macro tree of their own,
-# which arrives well before the registers around them. Their clock pins are
-# taken off clk here and hung on the register tree after it is built, each
-# from the leaf level of the nearest ungated flip-flop. Clock gates are no
-# taps, because the tree feeds them early.
+# Each SRAM is clocked through the clock gate of its wrapper. The tree
+# builder would put the seven gates on a tree of their own, which arrives
+# well before the registers around them, so each gate's clock pin is taken
+# off clk here and hung on the register tree after it is built, near the
+# leaf of the nearest ungated flip-flop. The macro pin stays on the gate.
+# Clock gates are no taps, because the tree feeds them early.
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 
@@ -25,10 +26,23 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    set sram [$inst getName]
     set pin [$inst findITerm clk]
-    if {[$pin getNet] ne $clock_net} {
-        utl::error FLW 930 "[$inst getName]/clk is not on clk."
+    set gated_net [$pin getNet]
+    set gate_pin [expr {$gated_net eq "NULL" ? "NULL" : [$gated_net getFirstOutput]}]
+    if {$gate_pin eq "NULL"} {
+        utl::error FLW 930 "$sram/clk has no driver."
     }
+    set gate [$gate_pin getInst]
+    set wrapper [string range $sram 0 [expr {[string last . $sram] - 1}]]
+    if {[$gate getName] ne "$wrapper.u_clock_gate.u_icg" || [[$gate_pin getMTerm] getName] ne "GCLK"
+        || [llength [$gated_net getITerms]] != 2} {
+        utl::error FLW 934 "$sram/clk is not driven by $wrapper.u_clock_gate.u_icg alone."
+    }
+    if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+        utl::error FLW 935 "[$gate getName]/CLK is not on clk."
+    }
+
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -49,8 +63,13 @@ foreach inst [$block getInsts] {
             set best_distance $distance
         }
     }
-    lappend ::sram_clock_taps [list [$inst getName] [[$nearest getInst] getName] $pin_x $pin_y]
-    $pin disconnect
-    puts [format "SRAM clock: %s/clk off clk, tap %s/CLK at %.1f um" [$inst getName] \
+
+    # The legalizer after the tree moves the gate off the macro edge into
+    # the pin channel.
+    [$gate findITerm CLK] disconnect
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    lappend ::sram_clock_taps [list $sram [$gate getName] [[$nearest getInst] getName] $pin_x $pin_y]
+    puts [format "SRAM clock: %s/CLK off clk, gate at %s/clk, tap %s/CLK at %.1f um" [$gate getName] $sram \
               [[$nearest getInst] getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }

@@ -3,43 +3,69 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # ============================================================================
 # An SRAM clock pin loads 25 fF, several times a leaf's flip-flops, so each
-# SRAM gets a leaf driver of its own at its pin, fed from the net that feeds
-# its tap's leaf driver, and of the same polarity. The legalizer moves it
-# off the macro edge into the pin channel.
+# SRAM keeps a leaf driver of its own at its pin, between its gate and the
+# macro. The gate adds about 40 ps at SS, so it is fed one level above the
+# net that would feed the SRAM's driver without it, and the SRAM keeps the
+# arrival that it had beside the registers around it.
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach tap $::sram_clock_taps {
-    lassign $tap sram register pin_x pin_y
+    lassign $tap sram gate_name register pin_x pin_y
     set leaf_net    [[[$block findInst $register] findITerm CLK] getNet]
     set leaf_driver [[$leaf_net getFirstOutput] getInst]
-    set trunk_net   [[$leaf_driver findITerm A] getNet]
 
-    # A trunk net with one load has a driver sized for that leaf alone, and
-    # the SRAM's driver would slow it and every register behind it. Such a
-    # net is fed from one level up, through a buffer, so polarity holds.
+    # A gate fed from an inverted clock would pass its enable in the wrong
+    # phase, so the tree must reach the tap through buffers alone.
+    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        utl::error FLW 936 "Leaf driver [$leaf_driver getName] of $register is no buffer, so the gate of $sram can't hang beside it."
+    }
+    set trunk_net [[$leaf_driver findITerm A] getNet]
+
+    # A trunk net with one load has a driver sized for that leaf alone, so
+    # the net above it counts as the trunk.
     set trunk_output [$trunk_net getFirstOutput]
     if {$trunk_output ne "NULL" && [llength [$trunk_net getITerms]] == 2
         && [string match BUF* [[[$trunk_output getInst] getMaster] getName]]} {
         set trunk_net [[[$trunk_output getInst] findITerm A] getNet]
     }
-    if {[regexp {^(CKINV|INV)} [[$leaf_driver getMaster] getName]]} {
-        set master [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
-    } else {
-        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+    # One level up for the gate
+    set feed_net $trunk_net
+    set trunk_output [$trunk_net getFirstOutput]
+    if {$trunk_output ne "NULL"} {
+        set feed_net [[[$trunk_output getInst] findITerm A] getNet]
     }
 
+    set net $feed_net
+    while {[set output [$net getFirstOutput]] ne "NULL"} {
+        set above [$output getInst]
+        if {![string match BUF* [[$above getMaster] getName]]} {
+            utl::error FLW 937 "[$above getName] above [$feed_net getName] is no buffer, so the gate of $sram can't hang there."
+        }
+        set net [[$above findITerm A] getNet]
+    }
+
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $feed_net
+
+    set macro_pin [[$block findInst $sram] findITerm clk]
+    set gated_net [$macro_pin getNet]
+    $gated_net setSigType CLOCK
+    $macro_pin disconnect
+
     set name   [string map {. _ \\ {} [ _ ] _} $sram]
-    set driver [odb::dbInst_create $block $master clkbuf_sram_$name]
+    set driver [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
     set net    [odb::dbNet_create $block clknet_sram_$name]
     $net setSigType CLOCK
     $driver setLocation $pin_x $pin_y
     $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $trunk_net
+    [$driver findITerm A] connect $gated_net
     [$driver findITerm Y] connect $net
-    [[$block findInst $sram] findITerm clk] connect $net
-    puts "SRAM clock: $sram/clk on [$driver getName] ([$master getName]), fed from [$trunk_net getName]"
+    $macro_pin connect $net
+    puts "SRAM clock: $sram/clk on [$driver getName] behind $gate_name, fed from [$feed_net getName]"
 }
 global_connect
 detailed_placement
