@@ -148,7 +148,10 @@ check-floorplan:
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the layout with u_chbuf_0 unmirrored and
-# on flow settings that route signals on M8.
+# on flow settings that route signals on M8. It must also fail on a copy in
+# which the clock pin of u_i2o_even.u_macro is moved onto clk, the input of
+# its gate, and the gate enable of u_phase onto scan_en, which is constant
+# in functional mode.
 BAD = $(BUILD)/bad
 check-floorplan-selftest:
 	mkdir -p $(BAD)
@@ -158,6 +161,15 @@ check-floorplan-selftest:
 	grep -q "FAIL  u_chbuf_0 in MY" $(BAD)/check.log
 	grep -q "FAIL  signal routing up to M7" $(BAD)/check.log
 	grep "FAIL" $(BAD)/check.log
+	sed -e '/^NETS/,/^END NETS/s/ ( u_i2o_even\.u_macro clk )//' \
+		-e '/^NETS/,/^END NETS/s/ ( u_phase\.u_clock_gate\.u_icg ENA )//' \
+		-e 's/^\(    - clk ( PIN clk )\)/\1 ( u_i2o_even.u_macro clk )/' \
+		-e 's/^\(    - scan_en ( PIN scan_en )\)/\1 ( u_phase.u_clock_gate.u_icg ENA )/' \
+		$(PLACED_DEF) > $(BAD)/ungated.def
+	! DEF=$(BAD)/ungated.def FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/ungated.log 2>&1
+	grep -q "FAIL  SRAM clock gates: .*u_i2o_even.u_macro/clk from port clk" $(BAD)/ungated.log
+	grep -q "FAIL  SRAM clock gates: .*u_phase.u_clock_gate.u_icg/ENA from port scan_en" $(BAD)/ungated.log
+	grep "FAIL" $(BAD)/ungated.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)

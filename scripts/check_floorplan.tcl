@@ -500,6 +500,77 @@ report [expr {$reached == $enables && $widest <= $scan_fanout_limit}] \
     "scan_en reaches $reached of $enables scan enables, at most $widest loads a net (limit $scan_fanout_limit)"
 
 # ============================================================================
+# SRAM clock gates
+# ============================================================================
+# A bypassed or always open SRAM gate passes every functional test, because
+# a wrapper loads its output register only after a read. Each macro clock
+# pin must be reached from clk only through its own wrapper's gate, whose
+# ENA is that wrapper's chip_enable register and whose SE is scan_en, all
+# through repeaters.
+
+# The source behind a pin through repeaters, and whether it is inverted.
+proc repeated_source {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [scan_trace::driver $net]
+        if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]} {
+            return [list $driver $inverted]
+        }
+        set inst [$driver getInst]
+        if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[scan_trace::single_input $inst] getNet]
+    }
+    return [list "" $inverted]
+}
+
+proc source_name {source inverted} {
+    if {$source eq ""} {
+        return "nothing"
+    }
+    set name [expr {[scan_trace::is_port $source] ? "port [plain_name $source]"
+                    : "[plain_name [$source getInst]]/[[$source getMTerm] getName]"}]
+    return [expr {$inverted ? "$name, inverted" : $name}]
+}
+
+set gate_faults {}
+foreach inst $macros {
+    set sram [plain_name $inst]
+    set wrapper [string range $sram 0 [expr {[string last . $sram] - 1}]]
+    set gate_name $wrapper.u_clock_gate.u_icg
+    lassign [repeated_source [$inst findITerm clk]] source inverted
+    if {$source eq "" || [scan_trace::is_port $source] || [plain_name [$source getInst]] ne $gate_name
+        || [[$source getMTerm] getName] ne "GCLK" || $inverted} {
+        lappend gate_faults "$sram/clk from [source_name $source $inverted]"
+        continue
+    }
+    set gate [$source getInst]
+
+    foreach {pin port} {CLK clk SE scan_en} {
+        lassign [repeated_source [$gate findITerm $pin]] source inverted
+        if {$source eq "" || ![scan_trace::is_port $source] || [plain_name $source] ne $port || $inverted} {
+            lappend gate_faults "$gate_name/$pin from [source_name $source $inverted]"
+        }
+    }
+
+    # The kit's flip-flops drive QN, so ENA takes it through an inverter.
+    lassign [repeated_source [$gate findITerm ENA]] source inverted
+    set register ""
+    set output ""
+    if {$source ne "" && ![scan_trace::is_port $source]} {
+        set register [lindex [split [plain_name [$source getInst]] $] 0]
+        set output [[$source getMTerm] getName]
+    }
+    if {$register ne "$wrapper.chip_enable" || !(($output eq "QN" && $inverted) || ($output eq "Q" && !$inverted))} {
+        lappend gate_faults "$gate_name/ENA from [source_name $source $inverted]"
+    }
+}
+report [expr {[llength $gate_faults] == 0}] \
+    "SRAM clock gates: every macro clk pin reached from clk only through its own wrapper's gate, ENA on its chip_enable register, SE on scan_en ([llength $gate_faults] faults: [lrange $gate_faults 0 3])"
+
+# ============================================================================
 # Verdict
 # ============================================================================
 puts [expr {$failures ? "CHECK FAIL: $failures targets missed" : "CHECK PASS"}]
