@@ -73,11 +73,13 @@ for {set index 0} {$index < 6} {incr index} {
         set net [[$inst findITerm $output] getNet]
     }
 
-    # The scan output is reached from the last flop through repeaters: the
-    # first of them, seen from the flop, is moved to the new last flop.
+    # The scan output is reached from the last flop through repeaters, and
+    # those that serve the port alone move to the new last flop. A repeater
+    # that also drives logic stays with its flop, because moving it would
+    # hand that logic to another register.
     set end_pin [$block findBTerm "scan_out\[$index\]"]
     set end_net [$end_pin getNet]
-    while 1 {
+    while {[llength [$end_net getITerms]] + [llength [$end_net getBTerms]] == 2} {
         set driver [scan_trace::driver $end_net]
         if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]} {
             break
@@ -85,8 +87,13 @@ for {set index 0} {$index < 6} {incr index} {
         set end_pin [scan_trace::single_input [$driver getInst]]
         set end_net [$end_pin getNet]
     }
-    if {$end_net ne $net} {
-        utl::error FLW 932 "Scan chain $index does not end at scan_out\[$index\]."
+    set source_net $end_net
+    while {$source_net ne $net} {
+        set driver [scan_trace::driver $source_net]
+        if {$driver eq "" || [scan_trace::is_port $driver] || ![scan_trace::is_repeater [$driver getInst]]} {
+            utl::error FLW 932 "Scan chain $index does not end at scan_out\[$index\]."
+        }
+        set source_net [[scan_trace::single_input [$driver getInst]] getNet]
     }
 
     # ==========================================================================
