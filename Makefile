@@ -154,8 +154,11 @@ check-floorplan:
 	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the layout with u_chbuf_0 unmirrored and
-# on flow settings that route signals on M8, and on a copy of the layout
-# with clk moved along the north edge, on its layer and within its span.
+# on flow settings that route signals on M8, on a copy of the layout with
+# clk moved along the north edge, on its layer and within its span, and on a
+# copy in which the clock pin of u_i2o_even.u_macro is moved onto clk, the
+# input of its gate, and the gate enable of u_phase onto scan_en, which is
+# constant in functional mode.
 BAD = $(BUILD)/bad
 check-floorplan-selftest:
 	mkdir -p $(BAD)
@@ -168,7 +171,15 @@ check-floorplan-selftest:
 	! DEF=$(BAD)/moved.def FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/moved.log 2>&1
 	grep -q "FAIL  [0-9]* signal pins fixed on the layer and rectangle of the pin plan (1 not: {clk (M5 " $(BAD)/moved.log
 	grep -q "PASS  [0-9]* signal pins on their edge, span and layer" $(BAD)/moved.log
-	grep "FAIL" $(BAD)/check.log $(BAD)/moved.log
+	sed -e '/^NETS/,/^END NETS/s/ ( u_i2o_even\.u_macro clk )//' \
+		-e '/^NETS/,/^END NETS/s/ ( u_phase\.u_clock_gate\.u_icg ENA )//' \
+		-e 's/^\(    - clk ( PIN clk )\)/\1 ( u_i2o_even.u_macro clk )/' \
+		-e 's/^\(    - scan_en ( PIN scan_en )\)/\1 ( u_phase.u_clock_gate.u_icg ENA )/' \
+		$(PLACED_DEF) > $(BAD)/ungated.def
+	! DEF=$(BAD)/ungated.def FLOW_CONFIG=flow/config.mk $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD)/ungated.log 2>&1
+	grep -q "FAIL  SRAM clock gates: .*u_i2o_even.u_macro/clk from port clk" $(BAD)/ungated.log
+	grep -q "FAIL  SRAM clock gates: .*u_phase.u_clock_gate.u_icg/ENA from port scan_en" $(BAD)/ungated.log
+	grep "FAIL" $(BAD)/check.log $(BAD)/moved.log $(BAD)/ungated.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)
