@@ -188,8 +188,9 @@ clock-report:
 	done; done; exit $$status
 
 # Worst setup paths at SS and hold paths at FF in each mode, clock arrivals
-# by sink group and the skew of the worst endpoints, from the sign-off
-# parasitics. PATH_DB takes a database in place of the DEF.
+# by sink group, the skew of the worst endpoints and the hold buffers at the
+# SRAM inputs, from the sign-off parasitics. PATH_DB takes a database in
+# place of the DEF.
 PATH_REPORT   ?= $(BUILD)/path_report
 PATH_DEF      ?= $(FINAL_DEF)
 PATH_DB       ?=

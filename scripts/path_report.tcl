@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# path_report.tcl: worst paths, clock arrivals by sink group, endpoint skew
+# path_report.tcl: worst paths, clock arrivals, endpoint skew, SRAM hold buffers
 # ----------------------------------------------------------------------------
 # Reads DB (or DEF), SPEF_DIR with one SPEF a corner (SS.spef, FF.spef), MODE
 # and CORNER (slow for setup, fast for hold), and writes REPORT. One mode and
@@ -369,12 +369,27 @@ set west_edge [lindex $walls(u_chbuf_0) 0]
 set east_edge [lindex $walls(u_chbuf_1) 1]
 
 # Engine clock gates: the ICG cells of the engines' gate wrappers. The
-# gates that synthesis inferred for enables lie below them or in the column.
+# SRAM wrappers have gates of the same kind, and the gates that synthesis
+# inferred for enables lie below the engines' gates or in the column.
+set sram_wrappers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        lappend sram_wrappers [string range $name 0 [expr {[string last . $name] - 1}]]
+    }
+}
 set engine_gates {}
+set sram_gates {}
 foreach cell [get_cells -filter "ref_name =~ ICGx*" *] {
     set name [get_full_name $cell]
-    if {[string match *.u_clock_gate.* $name]} {
-        dict set engine_gates [$block findInst $name] [lindex [split $name .] 0].[lindex [split $name .] 1]
+    set wrapper [string range $name 0 [expr {[string first .u_clock_gate. $name] - 1}]]
+    if {$wrapper eq ""} {
+        continue
+    }
+    if {$wrapper in $sram_wrappers} {
+        dict set sram_gates [$block findInst $name] $wrapper
+    } else {
+        dict set engine_gates [$block findInst $name] $wrapper
     }
 }
 if {![dict size $engine_gates]} {
@@ -424,8 +439,15 @@ proc walk_clock {port} {
             lassign [$inst getLocation] x y
             if {[$master isBlock]} {
                 set group "SRAM clock pins"
-                if {$driver ne "" && $::parent($driver) ne ""} {
-                    set ::feeds_sram($::parent($driver)) $inst
+                # The tree buffer that the SRAM hangs from lies above its
+                # own clock buffer and gate.
+                set above $driver
+                while {$above ne "" && ([string match clkbuf_sram_* [$above getName]]
+                                        || [dict exists $::sram_gates $above])} {
+                    set above $::parent($above)
+                }
+                if {$above ne ""} {
+                    set ::feeds_sram($above) $inst
                 }
             } elseif {$port ne "clk"} {
                 set group "$port registers"
@@ -454,7 +476,7 @@ say "Latency is midway between the early and late arrival of the active edge,"
 say "as sign-off counts it. Sign-off's skew takes the registers alone. The"
 say "walls stand at x = %.1f to %.1f um (u_chbuf_0) and %.1f to %.1f um (u_chbuf_1)," \
     {*}[lmap edge [concat $walls(u_chbuf_0) $walls(u_chbuf_1)] {expr {double($edge) / [$block getDbUnitsPerMicron]}}]
-say "and %d engine clock gates are found." [dict size $engine_gates]
+say "and %d engine and %d SRAM clock gates are found." [dict size $engine_gates] [dict size $sram_gates]
 
 foreach clock {clk ring_clk} {
     set period  [get_property [get_clocks $clock] period]
@@ -641,6 +663,65 @@ if {[llength $timed_values]} {
     say "Timed skew lies between %+.1f and %+.1f ps." \
         [tcl::mathfunc::min {*}$timed_values] [tcl::mathfunc::max {*}$timed_values]
 }
+
+# ============================================================================
+# Hold buffers at SRAM inputs
+# ============================================================================
+say ""
+say "================================================================================"
+say "4. Hold buffers at SRAM inputs, %s slack into them" $check
+say "================================================================================"
+say "Hold buffers are counted in the chain of repeaters right before each input"
+say "pin, and a buffer that serves several pins is counted once."
+say ""
+say "%-20s %6s %6s %8s %8s" SRAM inputs padded buffers slack
+set total_inputs 0
+set total_padded 0
+set all_buffers {}
+set all_inputs {}
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set srams [$inst getName] $inst
+    }
+}
+foreach name [lsort [dict keys $srams]] {
+    set inst [dict get $srams $name]
+    set inputs 0
+    set padded 0
+    set buffers {}
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK}
+            || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        incr inputs
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set found 0
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [set output [$net getFirstOutput]] ne "NULL"} {
+            set driver [$output getInst]
+            if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[string match hold* [$driver getName]]} {
+                set found 1
+                dict set buffers $driver 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        incr padded $found
+    }
+    set slack [worst_text [find_timing_paths -path_delay $side -to $pins -group_path_count 1]]
+    say "%-20s %6d %6d %8d %8s" $name $inputs $padded [dict size $buffers] $slack
+    incr total_inputs $inputs
+    incr total_padded $padded
+    set all_buffers [dict merge $all_buffers $buffers]
+    lappend all_inputs {*}$pins
+}
+say "%-20s %6d %6d %8d %8s" "all" $total_inputs $total_padded [dict size $all_buffers] \
+    [worst_text [find_timing_paths -path_delay $side -to $all_inputs -group_path_count 1]]
 
 close $report
 puts "PASS  $mode $corner: worst $check slack [format %.1f [get_property $worst slack]] ps, report in $::env(REPORT)"
