@@ -11,7 +11,8 @@ The specification and the interface specification carry the fixes, and no
 requirement was eased. A second round of cases on the plan was taken along with
 the first implementation. Its findings follow in section 3. A third round read
 the implementation after both levels had signed off once, and its findings
-follow in section 4.
+follow in section 4. A fourth round reviewed the clock gates in front of the
+SRAMs before they were built, and its findings follow in section 5.
 
 2. First round
 ==============
@@ -133,4 +134,38 @@ No.   Failing case                                  Severity  Fix               
 24    The size was reported as 25% above the        minor     The planned size is the first synthesis count at      specification 11.1
       planned 50,000 cells, which was only the                four windows; two and eight windows lie further
       requirements' estimate                                  from the estimate
+====  ============================================  ========  ====================================================  ==================================
+
+5. Fourth round
+===============
+
+The cases of the fourth round came from the change that clocks each SRAM
+through a clock gate in its wrapper (specification 10.1). Each was fixed before
+the change was built, and the last column names the run or check that covers
+it.
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+25    The clock tree step stops when a macro clock  serious   The gate is found through the macro's clock net, its  floorplan check of the SRAM clock
+      pin is not on clk. Relaxed, it would move                 CLK is taken off clk and the gate is placed at the    gates on the placed layout; the
+      the macro pin onto a new buffer from the                  macro pin. After the tree the gate's CLK joins the    clock tree step's log
+      ungated trunk, so the gate would be                       trunk and the SRAM's buffer stays between the gate
+      bypassed without a message                                and the macro pin. The flow stops where a driver
+                                                                above the gate is an inverter (specification 12.1)
+26    The gate adds 38 to 42 ps at SS and about     serious   The gate is fed one tree level above the former tap,  path report: SRAM clock arrivals
+      15 ps at FF to the SRAM clock, which costs                so the SRAM arrival stays beside the registers        and hold buffers at the SRAM
+      hold at the 517 SRAM input pins, each with                (specification 12.1)                                  inputs before and after; sign-off
+      50 ps of hold                                                                                                   hold at FF
+27    The power saving was stated as a fact,        minor     The specification (10.1) and the integration notes    sign-off power figure, marked as
+      although it rests on the placeholder                      give it as an estimate                                an estimate
+      typical-only Liberty views of the SRAMs
+28    A bypassed or always open gate passes every   minor     The floorplan check traces each macro clock pin to    floorplan check selftest: a copy
+      functional check, because a wrapper loads                 its own wrapper's gate, and the gate's ENA to that    with one macro pin on clk and one
+      its output register only after a read                     wrapper's chip_enable register and SE to scan_en      ENA on scan_en fails the item
+29    The path report counted every gate named      minor     Gates of SRAM wrappers are counted apart, and the     path report: 8 engine and 7 SRAM
+      u_clock_gate as an engine gate (15), and                  search for the branch buffer passes the SRAM's own    gates
+      looked for a branch buffer that also feeds                buffer and gate
+      an SRAM at the gate, not at the tree
+      buffer
 ====  ============================================  ========  ====================================================  ==================================

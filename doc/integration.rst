@@ -315,8 +315,10 @@ stage. A load takes 3,498 shift cycles, 35.0 us at 100 MHz.
 In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz and holds
 ``scan_en`` at 1. The two clocks need no alignment, because the one crossing
 goes through the lockup latch. ``scan_en`` selects the scan input of the
-flip-flops, opens the engines' clock gates through their test enables and holds
-the core reset off. It must be 0 in functional operation. Capture cycles, with
+flip-flops, opens the clock gates of the engines and the SRAMs through their
+test enables and holds the core reset off. It must be 0 in functional
+operation. The SRAMs are clocked in every shift cycle with enables taken from
+shifting flip-flops, so their contents are not kept across a scan load. Capture cycles, with
 ``scan_en`` at 0, are timed by the functional mode. The order of the flip-flops
 follows the placement and changes with each layout, and test patterns must be
 made from the netlist of the hand-off that the chip integrates.
@@ -334,7 +336,9 @@ The following points were not checked at block level, or rest on estimates.
   bits.
 - SRAM models. The seven SRAMs have typical-only timing and power views. Their
   paths carry twice the derate of the standard cells, and the block's timing,
-  power, leakage and IR drop are estimates until real views replace them.
+  power, leakage and IR drop are estimates until real views replace them. Each
+  SRAM is clocked only in the cycles of its accesses, through a clock gate in
+  its wrapper, and the power that the gates save rests on the same views.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
   in runs 10 and 11. It also left 31,105 markers unjudged, in 14 rules that
   stock blocks break too (run 11). The chip's DRC must cover the whole block.

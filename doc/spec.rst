@@ -415,7 +415,19 @@ flagged in the status register.
 ``ring_clk`` (50 MHz, asynchronous). Each inner and each outer engine has its
 own clock gate, opened by the sequencer a few cycles before the engine's pass
 and closed after it, so the engines are gated between bursts and during the
-other kind's passes. The gates' test enable is ``scan_en``.
+other kind's passes.
+
+Each SRAM is clocked through a clock gate in its wrapper, enabled by the
+wrapper's ``chip_enable`` register, which also drives the macro's ``ce_in``.
+The macro therefore sees a clock edge exactly in the cycles of its accesses,
+and the wrapper's own registers stay on ``clk``. The kit's SRAM views charge
+1.345 pJ on every clock edge whatever ``ce_in`` is, so ungated the seven
+macros draw about 15 mW of clock power at any access rate. On the workload at
+TT the gates bring the macros' own power from 16.1 to 7.6 mW, and the block's
+power, with the SRAM powers of the requirements added, from 46.1 to 37.6 mW.
+Both figures rest on the placeholder typical-only Liberty views of the SRAMs
+and are estimates. The test enable of every clock gate is ``scan_en``, so the
+SRAMs are clocked in every shift cycle.
 
 10.2 Resets
 -----------
@@ -558,15 +570,23 @@ column. ``ring_out_*`` is driven across the strip from the ring node, within its
 
 ``clk`` enters at the north middle and its tree runs along the strip to the
 tiles, crossing the channel-buffer walls on M5 and above. The tree builder
-estimates clock wires on M5 and bounds skew at 30 ps. The SRAM clock pins are
-taken off the net before the tree is built and driven afterwards by a leaf
-buffer of their own, hung from the branch of the nearest register, so that the
-SRAMs are clocked with the registers around them. Where that branch's buffer
-drives one leaf alone, it is sized for that leaf, and the SRAM's buffer is hung
-one level higher, so that it slows neither the leaf nor the SRAM. Each engine's
-clock gate sits in its tile. ``ring_clk`` has a small tree at the west end.
-After the tree the constraints are read again, so that port budgets count from
-the mean register arrival, and timing is repaired.
+estimates clock wires on M5 and bounds skew at 30 ps. Each engine's clock gate
+sits in its tile. ``ring_clk`` has a small tree at the west end. After the tree
+the constraints are read again, so that port budgets count from the mean
+register arrival, and timing is repaired.
+
+The SRAMs are clocked with the registers around them, not from a tree of their
+own. Before the tree is built, each SRAM's clock gate is found through the net
+of the macro's clock pin, taken off ``clk`` and placed at that pin. After the
+tree the gate is hung from the branch of the nearest ungated register, and a
+leaf buffer of its own (BUFx12f) drives the macro pin from the gate's output,
+because the pin loads 25 fF. The gate adds 38 to 42 ps at SS and about 15 ps
+at FF, so it is fed one level above the net that would otherwise feed the
+SRAM's buffer, and takes the place of a tree buffer on the way. Where the
+branch's buffer drives one leaf alone, it is sized for that leaf, and the gate
+is hung one level higher still. Every driver from ``clk`` to the gate must be
+a buffer, and the flow stops where one is an inverter, because a gate fed from
+an inverted clock would pass its enable in the wrong phase.
 
 Hold is repaired to a margin of 15 ps at FF, and the Vt recovery ECO keeps
 12 ps. Flat timing of a block inside its top has read hold a few ps worse than
