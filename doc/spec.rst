@@ -415,7 +415,9 @@ flagged in the status register.
 ``ring_clk`` (50 MHz, asynchronous). Each inner and each outer engine has its
 own clock gate, opened by the sequencer a few cycles before the engine's pass
 and closed after it, so the engines are gated between bursts and during the
-other kind's passes.
+other kind's passes. Inside the units, synthesis puts kit clock gates on
+register enables, with up to 48 bits behind one gate, so that a metric set
+of an engine hangs on one gate and one leaf of the tree.
 
 Each SRAM is clocked through a clock gate in its wrapper, enabled by the
 wrapper's ``chip_enable`` register, which also drives the macro's ``ce_in``.
@@ -588,16 +590,23 @@ is hung one level higher still. Every driver from ``clk`` to the gate must be
 a buffer, and the flow stops where one is an inverter, because a gate fed from
 an inverted clock would pass its enable in the wrong phase.
 
-Hold is repaired to a margin of 15 ps at FF, and the Vt recovery ECO keeps
-12 ps. Flat timing of a block inside its top has read hold a few ps worse than
-the block alone, so the block keeps at least 10 ps for the chip.
+Hold is repaired to a margin of 20 ps, after the tree and after global
+routing, and only at ends below the margin. The routed and extracted layout
+has read up to 8 ps less than the global routes, and flat timing of a block
+inside its top has read hold a few ps worse than the block alone, so the block
+keeps at least 10 ps at FF for the chip. The Vt recovery ECO keeps 12 ps.
+Setup is repaired to a margin of 25 ps, so that hold buffers placed on a
+recursion's fan-out cannot take the loop below its slack at sign-off.
 
 12.2 Scan
 ---------
 
 Every flip-flop is replaced by the kit scan flip-flop after the floorplan, and
 six chains of 3,497 to 3,498 flip-flops are stitched by location after the first
-global placement. The one chain that passes from ``ring_clk`` to ``clk`` does so
+global placement. Once the tree is built, the ``clk`` part of each chain is
+put in a new order, leaf by leaf of the tree, so that a shift path joins two
+leaves only where the chain passes from one to the next and needs no hold
+buffer inside a leaf. The one chain that passes from ``ring_clk`` to ``clk`` does so
 through a lockup latch. No chain ends on a synchronizer's first stage.
 ``scan_en`` drives the clock gates' test enables and the scan multiplexers
 through a buffer tree of its own, and holds the core reset off during shift.
