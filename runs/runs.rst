@@ -25,6 +25,7 @@ Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow
 13     2026-12-26  e8f3395  ECO release    +19.4      0       +12.2     0          0      13,863
 14     2026-12-26  3f4faf3  sign-off       +42.6      0       +12.2     0          0      13,863
 15     2026-12-26  3f4faf3  ECO sign-off   +19.4      0       +12.2     0          0      13,863
+16     2026-12-26  6a655b2  timing, power  +37.7      0       +12.8     0          0      13,540
 =====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -48,3 +49,7 @@ and 11, which held every figure to the record and passed with nothing open
 Runs 14 and 15 are a plain ``make signoff`` from a clean checkout of the
 release, which gave the final DEF of runs 10 and 11 and held every figure
 to the record.
+Run 16 is the layout with a clock gate in front of each SRAM, judged by the
+timing and power groups of the sign-off. Its DRC count is the router's,
+since the deck was not run. Its record ("SRAM clock gates") also describes
+a fault of the scan chain reorder that it found and fixed.
