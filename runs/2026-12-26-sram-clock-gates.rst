@@ -1,7 +1,7 @@
 SRAM clock gates
 ================
 
-Run 16 built the layout with a clock gate in front of each SRAM (design
+Run 24 built the layout with a clock gate in front of each SRAM (design
 review, findings 25 to 29) and ran the timing and power groups of the
 sign-off on it. The kit's SRAM views charge 1.345 pJ on every clock edge
 whatever ``ce_in`` is, so the seven macros drew about 15 mW of clock power
@@ -45,12 +45,12 @@ the faulty build ended with no answer after its 900 s.
 ----------
 
 The following table compares release 1.0, a build of the same flow without
-the gates (the chain reorder and its fix included), and run 16. Clock
+the gates (the chain reorder and its fix included), and run 24. Clock
 arrivals and hold buffers come from the path report at SS and FF, timing
 and power from the sign-off.
 
 ===================================  ===============  ===============  ===============
-Figure                               Release 1.0      Without gates    Run 16
+Figure                               Release 1.0      Without gates    Run 24
 ===================================  ===============  ===============  ===============
 SRAM clock pins, SS                  328.6 to 335.5   328.1 to 335.4   359.2 to 363.6
 Registers, SS                        331.7 to 366.8   331.4 to 366.4   367.7 to 392.3
@@ -85,7 +85,7 @@ count from the mean arrival, so the integration notes' insertion delays
 change with it.
 
 The timing group of the sign-off (corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions) passed on run 16, and so did its
+electrical, sdc, constrained, exceptions) passed on run 24, and so did its
 gate-level runs of the bench on the synthesized and the final netlist from
 random starts and from all ones. The clock report at every corner and mode,
 the SLVT share, the floorplan check with its new item, its selftest, the
@@ -95,7 +95,7 @@ scan shift simulation and the path report passed as well.
 --------------
 
 The equivalence job (``make equivalence-ci``) proved the placed netlist of
-run 16 equal to the RTL in 52 s. A copy with the enable of
+run 24 equal to the RTL in 52 s. A copy with the enable of
 ``u_phase.u_clock_gate.u_icg`` tied to 1 ended not equivalent (exit 1) after
 854 s, with the difference at ``u_phase.u_macro.clk``. The budget is 900 s,
 so that margin is small.

@@ -7,26 +7,37 @@ worst over all corners. Flow figures are the layout tool's estimates,
 sign-off figures come from extracted parasitics. Area is the standard-cell
 area without fillers, taps and macros.
 
-=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
-Run    Date        Commit   Stage          WNS (ps)   TNS     Hold      Overflow   DRC    Area (um2)
-=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
-1      2026-12-25  616ce28  placement      -7.7       -7.7    n/a       n/a        n/a    12,868
-2      2026-12-25  616ce28  global route   +25.0      0       +20.0     174        n/a    14,321
-3      2026-12-25  6d5e344  clock tree     +23.7      0       +6.6      n/a        n/a    13,600
-4      2026-12-25  6d5e344  global route   +16.2      0       met       0          n/a    13,709
-5      2026-12-25  6d5e344  final (flow)   +26.6      0       met       0          0      13,709
-6      2026-12-25  b037d54  sign-off       +35.6      0       +6.2      0          0      13,709
-7      2026-12-25  71d606d  sign-off       +35.6      0       +6.2      0          0      13,709
-8      2026-12-25  1029993  sign-off       +43.9      0       +7.2      0          0      13,637
-9      2026-12-25  fbdcf64  ECO sign-off   +20.6      0       +5.6      0          0      13,637
-10     2026-12-26  e50b9d1  sign-off       +42.6      0       +12.2     0          0      13,863
-11     2026-12-26  e50b9d1  ECO sign-off   +19.4      0       +12.2     0          0      13,863
-12     2026-12-26  e8f3395  release        +42.6      0       +12.2     0          0      13,863
-13     2026-12-26  e8f3395  ECO release    +19.4      0       +12.2     0          0      13,863
-14     2026-12-26  3f4faf3  sign-off       +42.6      0       +12.2     0          0      13,863
-15     2026-12-26  3f4faf3  ECO sign-off   +19.4      0       +12.2     0          0      13,863
-16     2026-12-26  1543682  final (flow)   +30.1      0       +12.5     0          0      13,863
-=====  ==========  =======  =============  =========  ======  ========  =========  =====  ==========
+=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
+Run    Date        Commit    Stage          WNS (ps)   TNS     Hold      Overflow   DRC    Area (um2)
+=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
+1      2026-12-25  616ce28   placement      -7.7       -7.7    n/a       n/a        n/a    12,868
+2      2026-12-25  616ce28   global route   +25.0      0       +20.0     174        n/a    14,321
+3      2026-12-25  6d5e344   clock tree     +23.7      0       +6.6      n/a        n/a    13,600
+4      2026-12-25  6d5e344   global route   +16.2      0       met       0          n/a    13,709
+5      2026-12-25  6d5e344   final (flow)   +26.6      0       met       0          0      13,709
+6      2026-12-25  b037d54   sign-off       +35.6      0       +6.2      0          0      13,709
+7      2026-12-25  71d606d   sign-off       +35.6      0       +6.2      0          0      13,709
+8      2026-12-25  1029993   sign-off       +43.9      0       +7.2      0          0      13,637
+9      2026-12-25  fbdcf64   ECO sign-off   +20.6      0       +5.6      0          0      13,637
+10     2026-12-26  e50b9d1   sign-off       +42.6      0       +12.2     0          0      13,863
+11     2026-12-26  e50b9d1   ECO sign-off   +19.4      0       +12.2     0          0      13,863
+12     2026-12-26  e8f3395   release        +42.6      0       +12.2     0          0      13,863
+13     2026-12-26  e8f3395   ECO release    +19.4      0       +12.2     0          0      13,863
+14     2026-12-26  3f4faf3   sign-off       +42.6      0       +12.2     0          0      13,863
+15     2026-12-26  3f4faf3   ECO sign-off   +19.4      0       +12.2     0          0      13,863
+16     2026-12-26  1543682   final (flow)   +30.1      0       +12.5     0          0      13,863
+17     2026-12-26  3f02064+  power trial    n/a        n/a     n/a       n/a        n/a    n/a
+18     2026-12-26  3f02064+  power trial    n/a        n/a     n/a       n/a        n/a    n/a
+19     2026-12-26  d1c9804   power trial    n/a        n/a     n/a       n/a        n/a    n/a
+20     2026-12-26  d1c9804+  timing trial   +19.8      0       +12.6     n/a        n/a    n/a
+21     2026-12-26  c132b01+  timing trial   +39.4      0       +12.6     n/a        n/a    n/a
+22     2026-12-26  c132b01+  timing trial   +51.4      0       +11.7     n/a        n/a    n/a
+23     2026-12-26  c132b01+  timing trial   +55.7      0       +10.8     n/a        n/a    n/a
+24     2026-12-26  6a655b2   timing, power  +37.7      0       +12.8     0          0      13,540
+25     2026-12-26  63d4b0e   timing trial   +56.9      0       +12.3     n/a        n/a    n/a
+26     2026-12-26  21d0b1d   timing trial   +54.6      0       +12.5     n/a        n/a    n/a
+27     2026-12-26  7cfa608   timing trial   +70.3      0       +14.6     n/a        n/a    n/a
+=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
 are described in the records of the clock tree and of the first sign-off.
@@ -52,3 +63,14 @@ to the record.
 Run 16 is the flow to the final DEF with every signal pin drawn from the pin
 plan and fixed. It gave the final DEF of release 1.0 except that the pins are
 fixed rather than placed (run record "Signal pins fixed at release 1.0").
+Runs 17 to 27 are the trials of the power recovery, each the frozen level to
+the final DEF with sign-off's power, slack, clock or gate-level groups alone.
+A commit marked + is that commit with the change under trial, which was
+committed after it. Runs 17 and 18 put up to 24 and 48 bits behind one clock
+gate, run 19 reordered the scan chains by clock leaf, and runs 20 and 21 did
+both, the first with the reorder fault that failed the gate-level bench. Runs
+22 and 23 repaired hold only below an 18 ps margin, the second with a 25 ps
+setup margin. Run 24 added the SRAM clock gates (run record "SRAM clock
+gates"). Runs 25 to 27 are main with the 20 ps hold margin, before and after
+the 48-bit gates reached it, and with the SRAM clock gates (run record "Power
+recovery of release 1.1").
