@@ -7,8 +7,8 @@ Oberalp-SCCC return-link burst decoder: integration notes
 
 ``sccc_dec_vt`` is the return-link burst decoder in the form that the chip
 takes, the frozen design ``sccc_dec`` after the Vt recovery ECO. The ECO
-swapped 6,595 LVT cells to RVT cells of the same footprint on the routed
-database. The outline, pins, placement and wiring are therefore those of
+swapped 6,365 LVT cells to RVT cells of the same footprint on the routed
+database (run 29). The outline, pins, placement and wiring are therefore those of
 ``sccc_dec``, and the top module keeps that name in every view.
 
 The block is a flat ASAP7 macro of 337.392 x 96.390 um, a strip with the burst
@@ -22,10 +22,10 @@ Signals use M1 to M7, and the seven SRAMs lie inside the block.
 Both levels are signed off. The figures in these notes come from two runs, and
 each figure is marked with its run.
 
-- Run 10 is the sign-off of the frozen design from a clean checkout of commit
-  ``e50b9d1`` (run record "Closure from a clean checkout").
-- Run 11 is the sign-off of the ECO on run 10's layout, in the same
-  ``make signoff`` (the same run record, and "ECO record, release 1.0").
+- Run 28 is the sign-off of the frozen design of release 1.1 from a clean
+  checkout of commit ``866d390`` (run record "Power recovery of release 1.1").
+- Run 29 is the sign-off of the ECO on run 28's layout, in the same
+  ``make signoff`` (the same run record, and "ECO record, release 1.1").
 
 Most of them stand in the tables of sections 3.1, 4.2, 5.1 and 8, which are
 replaced from each new sign-off run. Figures that rest on the SRAMs'
@@ -83,7 +83,7 @@ the corners comes from the cells alone.
 
 Each signal pin lies on the edge that the specification gives its interface
 (section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
-M6. The following table gives their spans as placed in run 10's layout, which
+M6. The following table gives their spans as placed in run 28's layout, which
 the ECO left unchanged. Positions are pin centres along the edge, measured from
 the lower-left corner of the die.
 
@@ -142,7 +142,7 @@ edge beside the ring inputs.
 The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
 M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
 1.2 um apart. The following table gives their positions in um, as the power
-grid script sets them and run 10's layout holds them. The count is for each net.
+grid script sets them and run 28's layout holds them. The count is for each net.
 
 =====  ==========  ======  ===================  ===================  =====================
 Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
@@ -165,20 +165,21 @@ carry the supply down to the cell rails, and each SRAM has a macro grid
 The specification allows a static IR drop of 3% per rail for the block and the
 chip together, because their drops add. The block keeps its sign-off figure,
 and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
-worse rail, in run 11 at a power of 46.1 mW on the workload at TT, 1.75%
-(12.3 mV), with 1.47% on ``VSS``. Run 10 gave the same. Both rest on the SRAMs'
+worse rail, in run 29 at a power of 34.8 mW on the workload at TT, 1.45%
+(10.1 mV), with 1.25% on ``VSS``. Run 28 gave the same. Both rest on the SRAMs'
 typical views and the SRAM powers of the requirements, so they are estimates.
 The following table shares the limit.
 
 =========================  =====  ==============
 Share                      Drop   At 0.7 V (TT)
 =========================  =====  ==============
-Block, run 11 (estimate)   1.75%  12.3 mV
-Chip grid                  1.25%  8.7 mV
+Block, run 29 (estimate)   1.45%  10.1 mV
+Chip grid                  1.55%  10.9 mV
 Limit per rail             3.00%  21.0 mV
 =========================  =====  ==============
 
-Sixteen instances draw about 737 mW on the same workload (run 11, estimate).
+Sixteen instances draw about 557 mW on the same workload (run 29, estimate),
+against 737 mW in release 1.0.
 
 5. Clocks and port budgets
 ==========================
@@ -229,12 +230,12 @@ Ports                       Clock         Input   Output  Load
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The constraints take as their reference the register whose
-clock arrives nearest that mean, and the port registers lie within 17 ps of it
+clock arrives nearest that mean, and the port registers lie within 20 ps of it
 (section 5.1). For the chip this has two consequences.
 
 - The clock pin of the block must be balanced as a sink whose registers lie
-  the mean insertion delay behind it, which for ``clk`` is 348.4 ps at SS,
-  246.3 ps at TT and 188.7 ps at FF as sign-off measures it (run 11).
+  the mean insertion delay behind it, which for ``clk`` is 420.0 ps at SS,
+  302.0 ps at TT and 234.2 ps at FF as sign-off measures it (run 29).
 - The launching registers of the demodulator and the capturing registers of
   the router must be clocked when the edge reaches the block's registers on
   average. Where the demodulator is clocked later than that, the input budget
@@ -294,10 +295,10 @@ next instance's input budget, 10 ns each of the 20 ns period.
 =======
 
 The block has six scan chains, stitched by placement, each taking a slice of
-the strip from west to east. The following table gives them as stitched in run
-10's layout, with the lengths that the scan shift check of its netlist
-(``make scan-check``) found when it passed on all six. The ECO changed no
-connection.
+the strip from west to east, and reordered leaf by leaf of the clock tree once
+the tree is built. The following table gives them as stitched in run 28's
+layout, with the lengths that the scan shift check of its netlist (``make
+scan-check``) found when it passed on all six. The ECO changed no connection.
 
 =======  ===============  ================  ==========  ==================  =============
 Chain    Input            Output            Flip-flops  Clocks, in order    Output bits
@@ -341,9 +342,9 @@ The following points were not checked at block level, or rest on estimates.
   SRAM is clocked only in the cycles of its accesses, through a clock gate in
   its wrapper, and the power that the gates save rests on the same views.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
-  in runs 10 and 11. It also left 31,105 markers unjudged, in 14 rules that
-  stock blocks break too (run 11). The chip's DRC must cover the whole block.
-- Hold margin. The block keeps +12.2 ps of hold at FF (run 11) for the chip's
+  in runs 28 and 29. It also left 32,500 markers unjudged, in 14 rules that
+  stock blocks break too (run 29). The chip's DRC must cover the whole block.
+- Hold margin. The block keeps +14.6 ps of hold at FF (run 29) for the chip's
   flat timing, which has read hold a few ps worse than a block alone.
 - SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
   pins. LVS traced the metal and vias to the cells' pins and extracted no

@@ -157,7 +157,7 @@ the margin. After global routing in run 21 it found 104 ends between +2.3 and
 margin. With that alone it added 102 buffers, but sign-off then read +8.5 ps
 at FF, because the routed and extracted layout reads up to 8 ps less than the
 global routes. The margin rose to 18 ps (run 22: +11.7 ps, 2,801 buffers) and
-then to 20 ps (run 25).
+then to 20 ps (runs 25 and 26: +12.3 and +12.5 ps).
 
 Hold buffers also decide setup. In run 20 two of them sat on the output of a
 recursion register, ahead of its fan-out into the loop, and the worst setup
@@ -204,3 +204,88 @@ outer-to-inner bank, 128 and 128 of 2,048 accesses of the phase SRAM).
 Leaving them out changes the memory schedule, which needs a design review
 of its own, and gives less than the standard-cell changes above; it stays
 open.
+
+3. Release 1.1
+--------------
+
+Runs 28 and 29 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``866d390``, with ``build/`` linked to an empty folder: the
+frozen level and its sign-off (run 28), the project's own checks, the Vt
+recovery ECO and its sign-off (run 29). Both levels gave ``SIGNOFF PASS``.
+The tables below come from ``make power-report`` on run 29's sign-off output
+and routed database. The following table compares the two releases at level
+``sccc_dec_vt`` on the same workload, corner and mode.
+
+============================  ===========  ===========  ======
+Figure                        Release 1.0  Release 1.1  Change
+============================  ===========  ===========  ======
+Clock network (mW)            6.72         4.05         -40%
+Sequential (mW)               5.72         5.75         +1%
+Combinational (mW)            4.55         4.45         -2%
+Standard cells (mW)           16.99        14.25        -16.1%
+SRAM macros (mW, estimate)    29.06        20.59        -29%
+Total (mW, estimate)          46.05        34.84        -24%
+============================  ===========  ===========  ======
+
+The standard cells' power target of release 1.1 (at most 15.29 mW, 10% below
+release 1.0) is met with 1.04 mW to spare. Sixteen instances now draw about
+557 mW on the workload, against 737 mW (estimates).
+
+The clock network now reaches 374 gate clock pins at full rate and 364
+behind the engine gates, against 854 and 2,180. Its tree has 2,130 buffers
+in place of 4,253, and 2,942 cells in all in place of 7,378.
+
+The following table gives the hold buffers by path class.
+
+====================  ===========  ===========
+Class                 Release 1.0  Release 1.1
+====================  ===========  ===========
+scan shift                  5,806          877
+register to register           96          168
+port                          528          864
+SRAM pin                    1,288        2,014
+other                           2           11
+all                         7,720        3,934
+====================  ===========  ===========
+
+The shift paths lost 85% of their buffers. Ports and SRAM pins gained some,
+and their worst paths before repair went from -25 to -59 ps (ports) and from
+-23 to -57 ps (SRAM pins): the mean ``clk`` insertion at SS rose from 348 to
+420 ps with the deeper trees behind the 48-bit gates, and an input with a
+minimum delay of 0 ps, or an SRAM input driven from a register near the top
+of the tree, then needs more delay to meet hold.
+
+The SRAM accesses per burst are unchanged (section 1.4). With the gates, the
+macros' own power on the workload is 7.59 mW in place of 16.06 mW; the
+requirements' assumed 13.0 mW is added on top in sign-off's macro figure.
+
+The following table gives the timing and Vt figures of both levels.
+
+=================================  ===============  ===============
+Figure                             Release 1.0      Release 1.1
+=================================  ===============  ===============
+Setup at SS, frozen / ECO          +42.6 / +19.4    +70.3 / +20.6
+Hold at FF, frozen / ECO           +12.2 / +12.2    +14.6 / +14.6
+Clock skew                         35.1 ps          33.1 ps
+Mean ``clk`` insertion at SS       348.4 ps         420.0 ps
+Cells, synthesized / placed        62,079 / 77,247  59,140 / 68,473
+RVT after the ECO                  94.0%            94.4%
+SLVT                               0%               0%
+Leakage at TT, before / after ECO  18.04 / 15.04    17.63 / 13.46
+=================================  ===============  ===============
+
+Leakage is in uW for the standard cells; the SRAMs' 903 uW (estimate) comes
+on top. The ECO record of release 1.1 gives the Vt shares and leakage in
+full.
+
+4. Not done
+-----------
+
+- The SRAM accesses that the decoding does not need (section 2.6) are still
+  made.
+- The deeper trees behind the 48-bit gates raised insertion by 72 ps and the
+  hold buffers at ports and SRAM pins. A shallower tree behind each gate was
+  not tried.
+- The power figures rest on the gate-level workload without cell delays, so
+  glitch power is left out, and the SRAM parts on the kit's typical-only
+  views.
