@@ -116,7 +116,7 @@ gds: final
 # ============================================================================
 # Sign-off
 # ============================================================================
-# One whole run takes about 20 minutes and up to 36 GB at this size: never
+# One whole run takes about 30 minutes and up to 36 GB at this size: never
 # start two side by side.
 # The sign-off command judges the layout, and the project's own scripts cover
 # what it does not measure: clocks at every corner and mode, the scan shift,

@@ -191,21 +191,21 @@ The ``clk`` tree is rooted at the north middle and runs along the strip, and
 ``ring_clk`` has a small tree at the west end. The following table gives, for
 each clock and corner, the insertion delay from the clock pin to the register
 clock pins, with a BUFx4 (RVT) driving the pin as the constraints set it. The
-range, mean and skew come from the clock report of the ECO's layout in run 11
+range, mean and skew come from the clock report of the ECO's layout in run 29
 (``make eco-reports``, with the report's own extraction). The mean arrival
 that sign-off measured and the largest offset of a port register from it come
-from run 11 as well. The shift mode gives the same figures. The ECO changed no
+from run 29 as well. The shift mode gives the same figures. The ECO changed no
 cell that drives a clock net.
 
 ============  ======  ==============  =========  =========  =================  ===================
-Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 11 mean (ps)   Port registers (ps)
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 29 mean (ps)   Port registers (ps)
 ============  ======  ==============  =========  =========  =================  ===================
-``clk``       SS      336.3 to 373.1  353.5      36.9       348.4              16.7
-``clk``       TT      239.3 to 265.3  251.3      26.1       246.3              11.9
-``clk``       FF      183.2 to 205.2  193.4      22.0       188.7              8.7
-``ring_clk``  SS      167.2 to 178.0  176.0      10.9       173.2              2.5
-``ring_clk``  TT      118.9 to 126.0  123.4      7.0        120.7              2.7
-``ring_clk``  FF      90.8 to 96.7    94.1       5.9        91.5               2.8
+``clk``       SS      411.9 to 448.9  424.9      37.0       420.0              19.1
+``clk``       TT      297.3 to 322.3  306.6      25.0       302.0              13.0
+``clk``       FF      229.5 to 254.0  238.6      24.6       234.2              12.4
+``ring_clk``  SS      140.0 to 161.0  159.6      20.9       157.7              1.1
+``ring_clk``  TT      101.4 to 114.9  113.0      13.5       111.2              1.8
+``ring_clk``  FF      79.1 to 88.8    86.5       9.7        84.8               2.1
 ============  ======  ==============  =========  =========  =================  ===================
 
 5.2 Port budgets

@@ -425,11 +425,10 @@ The macro therefore sees a clock edge exactly in the cycles of its accesses,
 and the wrapper's own registers stay on ``clk``. The kit's SRAM views charge
 1.345 pJ on every clock edge whatever ``ce_in`` is, so ungated the seven
 macros draw about 15 mW of clock power at any access rate. On the workload at
-TT the gates bring the macros' own power from 16.1 to 7.6 mW, and the block's
-power, with the SRAM powers of the requirements added, from 46.1 to 37.6 mW.
-Both figures rest on the placeholder typical-only Liberty views of the SRAMs
-and are estimates. The test enable of every clock gate is ``scan_en``, so the
-SRAMs are clocked in every shift cycle.
+TT the gates bring the macros' own power from 16.1 to 7.6 mW (run record "SRAM
+clock gates"). The figures rest on the placeholder typical-only Liberty views
+of the SRAMs and are estimates. The test enable of every clock gate is
+``scan_en``, so the SRAMs are clocked in every shift cycle.
 
 10.2 Resets
 -----------

@@ -172,7 +172,7 @@ Each SRAM wrapper now clocks its macro through a kit clock gate, enabled by
 the registered chip enable that drives ``ce_in``, with ``scan_en`` as test
 enable. The macro then sees an edge only in cycles with an access, so its
 power in the kit's views follows the accesses of section 1.4. The change was
-reviewed before it was built (design review, fifth section, findings 25 to
+reviewed before it was built (design review, section 5, findings 25 to
 29). The gate is taken off ``clk`` before the tree, placed at the macro's
 clock pin and fed from one tree level above the former tap, so that the
 SRAM's arrival stays beside the registers around it; the SRAM's own buffer
