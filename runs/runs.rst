@@ -37,6 +37,8 @@ Run    Date        Commit    Stage          WNS (ps)   TNS     Hold      Overflo
 25     2026-12-26  63d4b0e   timing trial   +56.9      0       +12.3     n/a        n/a    n/a
 26     2026-12-26  21d0b1d   timing trial   +54.6      0       +12.5     n/a        n/a    n/a
 27     2026-12-26  7cfa608   timing trial   +70.3      0       +14.6     n/a        n/a    n/a
+28     2026-12-26  866d390   sign-off       +70.3      0       +14.6     0          0      12,796
+29     2026-12-26  866d390   ECO sign-off   +20.6      0       +14.6     0          0      12,796
 =====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -71,6 +73,11 @@ gate, run 19 reordered the scan chains by clock leaf, and runs 20 and 21 did
 both, the first with the reorder fault that failed the gate-level bench. Runs
 22 and 23 repaired hold only below an 18 ps margin, the second with a 25 ps
 setup margin. Run 24 added the SRAM clock gates (run record "SRAM clock
-gates"). Runs 25 to 27 are main with the 20 ps hold margin, before and after
-the 48-bit gates reached it, and with the SRAM clock gates (run record "Power
-recovery of release 1.1").
+gates"). Runs 25 to 27 are the committed flow with the 20 ps hold margin,
+before and after the 48-bit gates were committed, and with the SRAM clock
+gates (run record "Power recovery of release 1.1").
+Runs 28 and 29 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``866d390``, release 1.1. Both levels passed every check,
+the project's own checks passed, and the run wrote both levels' figures to
+the figure record (run records "Power recovery of release 1.1" and "ECO
+record, release 1.1").
