@@ -39,6 +39,8 @@ Run    Date        Commit    Stage          WNS (ps)   TNS     Hold      Overflo
 27     2026-12-26  7cfa608   timing trial   +70.3      0       +14.6     n/a        n/a    n/a
 28     2026-12-26  866d390   sign-off       +70.3      0       +14.6     0          0      12,796
 29     2026-12-26  866d390   ECO sign-off   +20.6      0       +14.6     0          0      12,796
+30     2026-12-26  866d390   release        +70.3      0       +14.6     0          0      12,796
+31     2026-12-26  866d390   ECO release    +20.6      0       +14.6     0          0      12,796
 =====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -81,3 +83,6 @@ checkout of commit ``866d390``, release 1.1. Both levels passed every check,
 the project's own checks passed, and the run wrote both levels' figures to
 the figure record (run records "Power recovery of release 1.1" and "ECO
 record, release 1.1").
+Runs 30 and 31 are the release runs of both levels on the build of runs 28
+and 29, which held every figure to the record and passed with nothing open
+(run record "Release 1.1").
