@@ -275,7 +275,9 @@ Leakage at TT, before / after ECO  18.04 / 15.04    17.63 / 13.46
 =================================  ===============  ===============
 
 Leakage is in uW for the standard cells; the SRAMs' 903 uW (estimate) comes
-on top. The ECO record of release 1.1 gives the Vt shares and leakage in
+on top. The outline stayed fixed, so with fewer cells sign-off's final
+utilization fell from 58.8% to 55.5%, and the floorplan check read 53.5% on
+the placed layout against the 54% of the RTL freeze (within its 1% band). The ECO record of release 1.1 gives the Vt shares and leakage in
 full.
 
 4. Not done
