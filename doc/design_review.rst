@@ -14,7 +14,9 @@ the implementation after both levels had signed off once, and its findings
 follow in section 4. A fourth round reviewed the clock gates in front of the
 SRAMs before they were built, and its findings follow in section 5. A fifth
 round reviewed the clock plan of release 1.2 after its first trial layouts,
-and its findings follow in section 6.
+and its findings follow in section 6. A sixth round reviewed the memory
+schedule of the metal-only ECO level and the spare cells of release 1.3
+before they were built, and its findings follow in section 7.
 
 2. First round
 ==============
@@ -220,3 +222,62 @@ No.   Failing case                                  Severity  Fix               
       while 96 um of the way runs across the                    across it, in their shares of the way (308 ps)
       strip, where M6 does not run
 ====  ============================================  ========  ====================================================  ==================================
+
+7. Sixth round
+==============
+
+The cases of the sixth round came from the memory schedule of the metal-only
+ECO level (specification, section 7.4), the spare cells (section 12.4) and
+the mapping of a metal-only change onto them (section 12.5). The plan was
+reviewed before any of it was built. The reviewer also simulated a copy of
+the RTL with the change and with one deliberate slip. Each fix went into the
+plan before the build.
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+38    Release 1.2 has no spare cells, so a metal-   serious   The spare step enters the frozen design of release    sign-off of both levels of release
+      only change has no base to start from, and              1.3, and both levels are built and signed off again   1.3; the metal level's [frozen]
+      the slack figures of the spare plan come                with it before the change (section 12.4)              table against the Vt level
+      from a layout without spares
+39    Replacing whole nets can't mend the phase     serious   A set of a net's sink pins moves onto the new net,    the mapping step leaves no point
+      SRAM points: the write request ``_3624_``               and clock gates are compared through the enable that  wrong, and its simulation of the
+      also feeds the pending flags and the read               each register sees, since synthesis names the gates   patched netlist against the copy
+      request feeds the address registers, so no              afresh (section 12.5)                                 passes; sign-off equivalence
+      net reaches changed points alone
+40    The ``last_pass`` flip-flop lies 40 to 46 um  medium    The distance rule holds from a spare to the pins      the step's report of spare
+      from the o2i write term, so no spare lies               that it drives. A quasi-static input may come from    distances; metal level timing at
+      within 25 um of all of a gate's pins                    any distance and is judged by timing                  SS and FF
+41    Cells in the 5.4 um channels between the      medium    The spare step adds a cluster on the free row         the spare report's largest
+      extrinsic macros lie about 33 um from the               nearest to any cell still beyond 25 um, until the     distance per kind, and its self-
+      nearest spare when no grid column falls into            bound holds for every cell                            test with one cluster removed
+      a channel
+42    The 80 ps budget fits single-stage spares.    low       The specification gives the budget for single-stage   metal level timing at SS
+      An ``AO22x1`` at 25 um takes about 98 ps,               x1 gates and states what the compound kinds and weak
+      and a driver of xp33 drive adds 3 ps per um             drivers cost. Such fixes are judged by timing after
+                                                              mapping
+43    The ECO's detailed routing also moves wires   medium    The step counts every net whose wiring changed, by    the step's report; sign-off hold
+      of untouched nets, which the plan called                layer and with clock nets apart, and hold at FF is    at FF
+      touched nets alone                                      judged at sign-off
+44    The saving of 0.4 mW counts 1,280 clock       low       The table and the estimate count gated macro clock    sign-off power and SRAM accesses
+      edges at 1.345 pJ, which gives 0.21 mW. The             cycles, two edges each                                of the metal level's workload
+      views charge 1.345 pJ per edge
+45    A mask taken one cycle late keeps 896 phase   low       The test patch checks the accesses of every pass:     the assertion bench of the metal
+      reads in most bursts, and the workload run              none of the o2i and phase reads in iteration 1 and    level's copy, in every run
+      passes, so counts per burst can hide a slip             none of their writes in iteration 8, and exact
+                                                              counts in every other pass
+====  ============================================  ========  ====================================================  ==================================
+
+The reviewer worked and found sound the cycles of the masks
+(``first_iteration`` falls one cycle before iteration 2's first o2i request,
+``last_pass`` rises about 575 cycles before iteration 8's first o2i write and
+285 cycles after iteration 7's last phase write-back, and the phase mask
+loads with the first preload read), what the skipped reads give the engines
+(zero through the existing multiplexers), what the skipped writes leave in
+the macros (nothing reads it, for back-to-back bursts, a stall before the last
+pass and a core reset at any point, and the ring reset reaches none of the
+signals), the clock gates that follow the wrapper registers, and that no port
+or register of the interface specification changes. On a simulated copy with
+the change, all twelve bench runs passed, and each of 81 bursts gave 1,792
+reads and 1,792 writes per outer-to-inner bank and 896 and 896 for the phase
+memory.

@@ -180,3 +180,11 @@ accepts a transfer while the logic behind it is in reset. The first ``clk``
 cycle in which ``s_axis_tready`` can be high is the fifth after ``rst_n``
 rises, and the node takes a ring beat in the first ``ring_clk`` cycle after
 ``ring_rst_n`` rises.
+
+6. Metal-only ECO level
+=======================
+
+The level ``sccc_dec_metal`` leaves out SRAM accesses whose data the decoding
+never uses (specification, section 7.4). Nothing changes at the ports. Every
+port, register of the ring, transfer, cycle of a burst and decided bit is the
+same as in the frozen design, and the same testbench runs on both.

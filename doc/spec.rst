@@ -366,6 +366,70 @@ zero and every read of the phase memory gives an all-zero word, through a
 multiplexer after the macro output register, so no state of an earlier burst
 and no unwritten word after reset reaches a burst.
 
+7.4 Memory schedule of the metal-only ECO level
+-----------------------------------------------
+
+The level ``sccc_dec_metal`` leaves out the SRAM accesses whose data the
+decoding never uses. Its logic differs from the frozen design's in four
+request terms only, and every other cycle, port and result stays as in
+sections 7.1 to 7.3 and 8.
+
+The following table gives the requests that are masked and the signal that
+masks each one.
+
+=================  ==============================  ===============================
+SRAM               Requests masked                 Condition, at the request
+=================  ==============================  ===============================
+``u_o2i_*``        reads of the inner pass         ``first_iteration``, from the
+                                                   burst start until the first
+                                                   step of iteration 2
+``u_o2i_*``        writes of the outer pass        ``last_pass``, from the first
+                                                   step of iteration 8 until the
+                                                   next burst start
+``u_phase``        reads of the inner pass,        the phase unit's mask
+                   preloads included               register, loaded from
+                                                   ``preload_first`` at each
+                                                   preload
+``u_phase``        write-backs of the inner pass   ``last_pass``
+=================  ==============================  ===============================
+
+A masked read still sends its tag down the read pipeline, so the inner
+engines receive zero a-priori values and the weights refresh to zero exactly
+as in section 7.3, in the same cycles. A masked phase write still clears its
+pending flag, so the later write-backs keep their slots. Each SRAM clock
+gate is enabled by its wrapper's ``chip_enable`` register, which follows the
+masked requests, so a macro receives no clock edge in a removed slot.
+
+After a burst the outer-to-inner banks hold the extrinsics of iteration 7
+and the phase memory the words of iteration 7's inner pass. Nothing reads
+them. The first iteration of the next burst reads neither memory, and
+iteration 2 reads only the words that iteration 1 wrote. A core reset in
+mid-burst returns the sequencer to idle with ``first_iteration`` set and
+``last_pass`` clear, so the next burst starts as a first iteration. The ring
+reset does not reach these signals.
+
+The following table gives the accesses per burst at four windows.
+
+==========  ================  ================  ====================
+SRAM        Reads             Writes            Macro clock cycles
+==========  ================  ================  ====================
+u_chbuf_0   1,024             128               1,152
+u_chbuf_1   1,024             128               1,152
+u_i2o_*     2,048             2,048             4,096
+u_o2i_*     1,792 (-256)      1,792 (-256)      3,584 (-512)
+u_phase     896 (-128)        896 (-128)        1,792 (-256)
+==========  ================  ================  ====================
+
+The channel buffer figures are those of a burst that is both loaded and
+decoded. In each pass the counts are exact. Iteration 1 reads neither the
+outer-to-inner banks nor the phase memory, iteration 8 writes neither, and
+every other inner pass reads 256 words of each outer-to-inner bank and 128
+phase words, while every other outer pass writes 256 words of each bank and
+every other inner pass writes back 128 phase words. The saving is 1,280 gated
+macro clock cycles per burst. The kit's SRAM views charge 1.345 pJ on each
+edge, 2.69 pJ a cycle, so a burst saves 3.44 nJ, about 0.41 mW at the
+workload's 8.32 us per burst (typical-only SRAM views, an estimate).
+
 8. Schedule and throughput
 ==========================
 
@@ -725,3 +789,102 @@ rails. Each SRAM has a macro grid of M5 straps at a pitch of 2.16 um that meets
 its M4 supply bars. The M6-to-M7 and M8-to-M9 vias use the cut pitches that the
 kit's spacing rules need. Static IR drop is checked at the workload's power
 with the SRAM powers of the requirements added.
+
+12.4 Spare cells
+----------------
+
+The base layers carry spare gates, so that a later fix of the logic can be
+made in the metal layers alone. They stand in clusters of the following
+twelve RVT cells, 68 sites (3.67 um) and 0.99 um2 each.
+
+===============  =====  ===================================================
+Cell             Count  Use
+===============  =====  ===================================================
+``NAND2x1``      1      any function, with the inverters
+``NOR2x1``       1      any function, an enable term with one inverted input
+``AND2x2``       1      an enable term
+``OR2x2``        1      a set term
+``AOI21x1``      1      an enable with a bypass, inverted
+``OAI21x1``      1      a set with a qualifier, inverted
+``AO22x1``       1      a 2:1 multiplexer, with an inverter on the select
+``INVx1``        2      polarity and the multiplexer's select
+``BUFx4``        1      a long net or a weak driver
+``TIEHIx1``      1      a constant 1
+``TIELOx1``      1      ties every input of the cluster, and a constant 0
+===============  =====  ===================================================
+
+The spares enter the frozen design of release 1.3, so both the frozen level
+and the Vt recovery ECO are built and signed off again with them, and the
+metal-only change starts from that Vt level.
+
+A fix puts a spare gate into a path and adds the detour to the spare and back.
+It must keep the Vt recovery ECO's guard of 20 ps, so on a path with at least
+100 ps of setup slack at SS the gate and its detour may take 80 ps. A
+single-stage x1 gate of the kit (``NAND2x1``, ``NOR2x1``, ``INVx1``,
+``AOI21x1``, ``OAI21x1``) takes 16 to 22 ps at SS with a few fF of load. The
+detour to a spare at Manhattan distance ``D`` adds ``2D`` of signal wire at
+0.173 fF/um, driven by the path's own driver on the way out and by the spare
+on the way back, each about 6.5 ps/fF for an x1 drive at SS, which gives
+2.2 ps per um of ``D``. ``D`` may therefore be 26 um, and the plan bounds the
+largest distance from any standard cell to the nearest spare of each kind to
+25 um. After the Vt recovery ECO of release 1.2, 98% of the 43,332 timed
+endpoints had at least 100 ps at SS, and the registers that the memory
+schedule change of section 7.4 feeds had 535 to 957 ps.
+
+The bound is derived for single-stage spares and x1 drivers. ``AND2x2`` and
+``OR2x2`` take 31 to 37 ps, and ``AO22x1`` and ``BUFx4`` 41 to 51 ps, so at
+25 um they need about 100 ps of slack beyond the guard, and a path driven by
+an xp33 cell adds up to 3 ps per um more on the way out. Such fixes are
+judged by timing after mapping. A new input of a fix that changes only once a
+pass or a burst (an iteration flag or a mask) may come from any distance,
+since its paths have hundreds of ps of slack, and the distance rule holds
+from the spare to the pins that it drives.
+
+The clusters lie on a grid of 32.4 um along the strip and 11.34 um across it
+(three strap pitches and 42 rows), alternate grid rows offset by half a pitch.
+A grid point inside a macro or its halo moves to the nearest free row outside
+it. Where a placed cell is still more than 25 um from a spare of some kind,
+as in the narrow channels between the extrinsic macros, a further cluster is
+put on the free row nearest to that cell, until the bound holds for every
+cell. The clusters are placed after global placement and legalized with the
+other cells. Every spare input is tied to its cluster's ``TIELOx1``, and the
+spares and their tie nets are marked dont_touch, so that repair leaves them
+alone. They take no part in scan or the clock tree.
+
+RVT is chosen because a spare draws only leakage until it is used, and the
+budget above rests on RVT delays. The x1 drives keep the input load of a
+spare near 1 fF, so a spare can be hung on a weak net. There are no spare
+flip-flops. A spare flip-flop would load a leaf of the tree and would stand
+unpaired in every equivalence proof, and the fixes that a block of this kind
+expects late are enable, select and polarity terms, which need no new state.
+
+12.5 Metal-only changes
+-----------------------
+
+A metal-only change starts from the routed database of ``sccc_dec_vt``. The
+RTL change is a patch that the build applies to a copy of the RTL, which is
+synthesized with the frozen design's script. The points that change are
+the register inputs, clock gate enables, macro inputs and outputs whose
+function differs between the layout's netlist and the resynthesized copy.
+They are found by simulating both netlists from random values at the
+register outputs and inputs, in functional mode with scan held off.
+
+For each changed point, a set of sink pins of one net of the layout moves
+onto a new net, the old net combined with one register output of the copy by
+an AND or an OR, where that makes every point behind the moved pins right and
+reaches no other point. One move of the pins behind a shared enable therefore
+serves every register behind it. Clock gates are compared through the enable
+that each register sees, since synthesis names them afresh. A point that no
+such move can mend gets a new function of at most four nets of the layout, true
+or inverted, on its own data pin. The functions are mapped by synthesis onto
+the spare kinds alone, and each gate takes the nearest free spare of its kind
+within 25 um of the pins that it drives. The step stops with an error where a
+point stays wrong or a gate finds no free spare, and then no cell is added.
+Before the layout is touched, the patched netlist is simulated against the
+copy at every point.
+
+The touched nets are routed again incrementally. The router may also move
+wires of untouched nets nearby, so the step counts every net whose wiring
+changed on each layer, clock nets apart. The kit's LEF views carry no antenna
+rules, so no diode is needed, and since no cell moves, the filler cells stay
+as they are.
