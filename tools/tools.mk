@@ -9,6 +9,10 @@
 SYNTH_RUN       = gatesyn tools/synth.tcl
 SYNTH_ENV       = TMPDIR=/tmp
 
+# Mapping of a metal-only change onto the spare kinds, called with the
+# functions and the mapped netlist.
+PATCH_MAP_RUN   = gatesyn tools/patch_map.tcl
+
 # ============================================================================
 # Place and route
 # ============================================================================
