@@ -55,7 +55,7 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # A new netlist, or a new setting of the floorplan or placement, clears the
 # earlier layout. Hooks of later stages clear only the stages from theirs on.
 PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
-	flow/pin_plan.tcl flow/regions_release.tcl $(wildcard flow/scan_*.tcl)
+	flow/pin_plan.tcl flow/regions_release.tcl flow/spare_cells.tcl $(wildcard flow/scan_*.tcl)
 CTS_HOOKS   = $(wildcard flow/clock_tree*.tcl) tools/tools.mk
 ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
@@ -126,7 +126,8 @@ gds: final
 # and has a sign-off of its own.
 # SIGNOFF_FLAGS = --record writes both levels' figures to runs/signoff.csv,
 # after a change that moves them.
-OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan clock-hooks-selftest xcheck assertions
+OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan clock-hooks-selftest spare-report \
+	spare-report-selftest spare-cells-selftest xcheck assertions
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
@@ -214,9 +215,67 @@ clock-hooks-selftest:
 	grep -h "Clock schedule: SRAM branch" $(HOOKS_BAD)/none_after.log $(HOOKS_BAD)/sram_hold.log
 	grep -h "ERROR FLW-093" $(HOOKS_BAD)/*.log
 
+# Every spare cell hook error exit must stop on a bad input: the hook run a
+# second time, libraries without the RVT cells, a layout without rows, and a
+# cell 200 um beyond the core. A cell 10 um beyond it must get a cluster of
+# its own at the row ends.
+SPARE_HOOK_BAD = build/spare_cells_bad
+SPARE_HOOK_RUN = DB=$(RESULTS)/3_3_place_gp.odb $(PNR_RUN) scripts/spare_cells_bad.tcl
+
+.PHONY: spare-cells-selftest
+spare-cells-selftest:
+	mkdir -p $(SPARE_HOOK_BAD)
+	for fault in none stray_cell; do \
+		FAULT=$$fault $(SPARE_HOOK_RUN) > $(SPARE_HOOK_BAD)/$$fault.log 2>&1 || exit 1; \
+	done
+	for fault in again no_rvt no_rows far_cell; do \
+		! FAULT=$$fault $(SPARE_HOOK_RUN) > $(SPARE_HOOK_BAD)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep -q "FLW-0944" $(SPARE_HOOK_BAD)/again.log
+	grep -q "FLW-0941" $(SPARE_HOOK_BAD)/no_rvt.log
+	grep -q "FLW-0942" $(SPARE_HOOK_BAD)/no_rows.log
+	grep -q "FLW-0943" $(SPARE_HOOK_BAD)/far_cell.log
+	grep -q "Spare cluster [0-9]* added at (332" $(SPARE_HOOK_BAD)/stray_cell.log
+	grep -h "^Spare cells" $(SPARE_HOOK_BAD)/none.log $(SPARE_HOOK_BAD)/stray_cell.log
+	grep -h "ERROR FLW-094" $(SPARE_HOOK_BAD)/*.log
 
 vt-share:
 	python3 scripts/vt_share.py $(PLACED_DEF)
+
+# Spares by kind, their ties and leakage, and the distance from every cell
+# to the nearest spare of each kind. A DEF carries no dont_touch, so it is
+# read from SPARE_DB, the database of the same layout.
+SPARE_REPORT ?= $(BUILD)/spare_report
+SPARE_DEF    ?= $(FINAL_DEF)
+SPARE_DB     ?= $(RESULTS)/6_final.odb
+SPARE_LINES   = "^(kind|[A-Z][A-Z0-9]*x[0-9]+ |all |PASS|FAIL|info)"
+
+.PHONY: spare-report spare-report-selftest
+spare-report:
+	mkdir -p $(SPARE_REPORT)
+	DEF=$(SPARE_DEF) DB=$(SPARE_DB) $(PNR_RUN) scripts/spare_report.tcl > $(SPARE_REPORT)/report.log 2>&1; \
+	status=$$?; grep -E $(SPARE_LINES) $(SPARE_REPORT)/report.log; exit $$status
+
+# The report must fail on a copy of the layout without cluster 10, at the
+# south-east corner of the core, on one with an input of cluster 20 on the
+# tie net of cluster 21, and on a database in which one spare lost
+# dont_touch.
+SPARE_BAD = $(SPARE_REPORT)/bad
+spare-report-selftest:
+	mkdir -p $(SPARE_BAD)
+	sed -e '/^    - spare_10_[a-z0-9]* /d' -e '/^    - spare_tie_10 /,/;$$/d' $(SPARE_DEF) > $(SPARE_BAD)/removed.def
+	sed -e '/^NETS/,/^END NETS/s/ ( spare_20_nand2 A )//' \
+		-e 's/^\(    - spare_tie_21\) /\1 ( spare_20_nand2 A ) /' $(SPARE_DEF) > $(SPARE_BAD)/moved.def
+	printf '%s\n' "read_db $(SPARE_DB)" "[[ord::get_db_block] findInst spare_10_buf] setDoNotTouch 0" \
+		"write_db $(SPARE_BAD)/untouched.odb" > $(SPARE_BAD)/untouch.tcl
+	$(PNR_RUN) $(SPARE_BAD)/untouch.tcl > $(SPARE_BAD)/untouch.log 2>&1
+	! DEF=$(SPARE_BAD)/removed.def DB=$(SPARE_DB) $(PNR_RUN) scripts/spare_report.tcl > $(SPARE_BAD)/removed.log 2>&1
+	! DEF=$(SPARE_BAD)/moved.def DB=$(SPARE_DB) $(PNR_RUN) scripts/spare_report.tcl > $(SPARE_BAD)/moved.log 2>&1
+	! DEF=$(SPARE_DEF) DB=$(SPARE_BAD)/untouched.odb $(PNR_RUN) scripts/spare_report.tcl > $(SPARE_BAD)/untouched.log 2>&1
+	grep -q "FAIL  NAND2x1  largest distance .*; [1-9][0-9]* cells beyond" $(SPARE_BAD)/removed.log
+	grep -q "FAIL  every spare input on its cluster's tie net (1 not: spare_20_nand2/A)" $(SPARE_BAD)/moved.log
+	grep -q "FAIL  dont_touch on every spare and tie net of untouched.odb, .* (1 not: spare_10_buf)" $(SPARE_BAD)/untouched.log
+	grep -h "^FAIL" $(SPARE_BAD)/*.log
 
 # Buffer fits, repeater stages and the longest clk branch's insertion delay
 # at SS, read from the kit's tables and wire values without a build.

@@ -757,10 +757,14 @@ After the tree the constraints are read again, so that port budgets count
 from the mean register arrival, and timing is repaired.
 
 Hold is repaired to a margin of 20 ps, after the tree and after global
-routing, and only at ends below the margin. The routed and extracted layout
-has read up to 8 ps less than the global routes, and flat timing of a block
-inside its top has read hold a few ps worse than the block alone, so the block
-keeps at least 10 ps at FF for the chip. The Vt recovery ECO keeps 12 ps.
+routing, and only at ends below the margin. Flat timing of a block inside its
+top has read hold a few ps worse than the block alone, so the block keeps at
+least 10 ps at FF for the chip. The routed and extracted layout has read up
+to 8 ps less than the global routes, and 11 ps less on a scan hop into a
+gated branch of release 1.3, so after detailed routing the layout is
+extracted and every end below 12 ps at FF gets a hold buffer, placed and
+routed as an ECO while every other cell stays in place. The Vt recovery ECO
+keeps 12 ps.
 Setup is repaired to a margin of 55 ps. Sign-off's extraction has read the
 worst setup path about 20 ps above the flow's placement estimate, and hold
 buffers placed on a recursion's fan-out must not take the loop below the

@@ -49,6 +49,7 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/regions_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/spare_cells.tcl
 
 export PLACE_DENSITY       = 0.62
 
@@ -82,6 +83,7 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_hold.tcl
 
 # ============================================================================
 # Final report
