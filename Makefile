@@ -123,8 +123,9 @@ gds: final
 # the SLVT share, the floorplan targets and the four-state reset run. Every
 # part runs, and the target fails if any part failed. The Vt recovery ECO
 # then starts from the frozen level's routed database and sign-off parasitics,
-# and has a sign-off of its own.
-# SIGNOFF_FLAGS = --record writes both levels' figures to runs/signoff.csv,
+# and the metal-only ECO from the Vt level's routed database, each with a
+# sign-off and checks of its own.
+# SIGNOFF_FLAGS = --record writes every level's figures to runs/signoff.csv,
 # after a change that moves them.
 OWN_CHECKS    = clock-report scan-check vt-share-final check-floorplan clock-hooks-selftest spare-report \
 	spare-report-selftest spare-cells-selftest xcheck assertions
@@ -137,6 +138,7 @@ signoff: final
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) path-report || status=1; \
 	$(MAKE) eco eco-signoff eco-reports || status=1; \
+	$(MAKE) metal metal-signoff metal-checks || status=1; \
 	exit $$status
 
 vt-share-final:
@@ -145,7 +147,13 @@ vt-share-final:
 # Vt recovery ECO on the routed database (make eco, eco-signoff)
 include eco/eco.mk
 
-# Hand-off views of the ECO's routed database (make handoff, handoff-readback)
+# Metal-only ECO on the Vt level's routed database and its tests (make metal,
+# metal-signoff, metal-assertions)
+include eco/metal_tests.mk
+include eco/metal.mk
+
+# Hand-off views of the metal level's routed database (make handoff,
+# handoff-readback)
 include handoff/handoff.mk
 
 # ============================================================================
@@ -480,13 +488,22 @@ equivalence-ci:
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
-# Both levels on the placed layout: the ECO changes no constraint or tap, so
-# its configuration is judged on the same DEF.
-signoff-early:
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early || status=1; \
-	signoff run signoff/$(DESIGN)_vt.toml --early $(PLACED_DEF) --out $(CI_DIR)/signoff_early_vt || status=1; \
-	exit $$status
+# Every level on the placed layout: the ECOs change no constraint or tap, so
+# their configurations are judged on the same DEF. The metal level's
+# configuration reads the patched copy of the RTL. The three runs go side
+# by side, about three cores each, and each prints its log when it ends.
+EARLY_LEVELS = $(DESIGN) $(DESIGN)_vt $(DESIGN)_metal
+
+signoff-early: $(METAL_DESIGN)
+	mkdir -p $(CI_DIR)
+	for level in $(EARLY_LEVELS); do \
+		( signoff run signoff/$$level.toml --early $(PLACED_DEF) --out $(CI_DIR)/early_$$level \
+			> $(CI_DIR)/early_$$level.log 2>&1; echo $$? > $(CI_DIR)/early_$$level.status ) & \
+	done; wait
+	status=0; for level in $(EARLY_LEVELS); do \
+		cat $(CI_DIR)/early_$$level.log; \
+		test "$$(cat $(CI_DIR)/early_$$level.status)" = 0 || status=1; \
+	done; exit $$status
 
 model-test:
 	python3 model/test_model.py

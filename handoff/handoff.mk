@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # handoff.mk: views of the block for chip integration
 # ----------------------------------------------------------------------------
-# Included after eco/eco.mk, whose routed database and sign-off it reads.
+# Included after eco/metal.mk, whose routed database and sign-off it reads.
 
 HANDOFF          = build/handoff
 HANDOFF_WORK     = build/handoff_work
-HANDOFF_DB       = $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS      = $(ECO_RESULTS)/6_final.gds
-HANDOFF_SPEF_DIR = $(ECO_SIGNOFF)/parasitics
-HANDOFF_REPORT   = $(ECO_SIGNOFF)/report.json
+HANDOFF_DB       = $(METAL_RESULTS)/6_final.odb
+HANDOFF_GDS      = $(METAL_RESULTS)/6_final.gds
+HANDOFF_SPEF_DIR = $(METAL_SIGNOFF)/parasitics
+HANDOFF_REPORT   = $(METAL_SIGNOFF)/report.json
 HANDOFF_SPEF     = $(foreach corner,SS TT FF,$(HANDOFF_SPEF_DIR)/$(corner).spef)
 
 # The models are written from the functional SDC without its drivers.
@@ -33,11 +33,11 @@ handoff: handoff-copies handoff-abstract handoff-models handoff-sdc
 # older than the database they belong to.
 handoff-inputs:
 	@for file in $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SPEF); do \
-		test -f $$file || { echo "FAIL  $$file is missing: run make eco eco-signoff first"; exit 1; }; \
+		test -f $$file || { echo "FAIL  $$file is missing: run make metal metal-signoff first"; exit 1; }; \
 	done
 	@for file in $(HANDOFF_SPEF); do \
 		if test $(HANDOFF_DB) -nt $$file; then \
-			echo "FAIL  $$file is older than $(HANDOFF_DB): run make eco-signoff"; exit 1; \
+			echo "FAIL  $$file is older than $(HANDOFF_DB): run make metal-signoff"; exit 1; \
 		fi; \
 	done
 
