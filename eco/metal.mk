@@ -17,7 +17,7 @@ METAL_LAYOUT_V = $(ECO_RESULTS)/6_final.v
 LIB_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: metal metal-signoff metal-checks metal-report metal-report-selftest metal-reports \
-	metal-map-selftest metal-eco-selftest
+	metal-map-selftest metal-eco-selftest metal-image
 
 metal: $(METAL_RESULTS)/6_final.gds
 
@@ -175,3 +175,10 @@ metal-reports:
 	$(MAKE) path-report PATH_DEF= PATH_DB=$(METAL_RESULTS)/6_final.odb PATH_SPEF_DIR=$(METAL_SIGNOFF)/parasitics \
 		PATH_REPORT=$(METAL)/path_report || status=1; \
 	exit $$status
+
+# The spares and the rerouted nets of the change, the whole strip and a
+# view of the changed nets.
+METAL_IMAGE ?= $(METAL)/spares.png
+metal-image:
+	$(PYTHON_EXE) scripts/spare_image.py $(ECO_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def \
+		$(METAL_MAP)/patch.txt $(METAL_IMAGE)
