@@ -195,7 +195,7 @@ check-floorplan-selftest:
 # on its gated net and its gate's clock pin on ring_clk; after the tree, an
 # inverter as the leaf driver of its tap and as the root buffer. Both hooks
 # must also pass on the databases as built, and the SRAM branch must stop
-# below the clock port when the SRAM hold time is tripled.
+# below the clock port when the SRAM hold time is six times the view's.
 HOOKS_BAD   = build/clock_hooks_bad
 HOOKS_RUN   = $(PNR_RUN) scripts/clock_hooks_bad.tcl
 BEFORE_TREE = DB=$(RESULTS)/3_place.odb HOOK=clock_tree

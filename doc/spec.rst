@@ -855,6 +855,13 @@ other cells. Every spare input is tied to its cluster's ``TIELOx1``, and the
 spares and their tie nets are marked dont_touch, so that repair leaves them
 alone. They take no part in scan or the clock tree.
 
+On the layout of release 1.3 the grid gives 95 clusters, 13 of them moved off
+a macro by 1.4 to 13.8 um, and no further cluster is needed, because the cells
+in the 5.4 um channels lie within reach of the clusters in the 10.8 um
+channels beside them. The 1,140 spare cells take 94.2 um2, 0.74% of the
+standard-cell area, and leak 0.10 uW at TT, 25 C. The largest distance from a
+cell to a spare of one kind is 19.2 to 20.8 um.
+
 RVT is chosen because a spare draws only leakage until it is used, and the
 budget above rests on RVT delays. The x1 drives keep the input load of a
 spare near 1 fF, so a spare can be hung on a weak net. There are no spare
@@ -881,11 +888,14 @@ serves every register behind it. Clock gates are compared through the enable
 that each register sees, since synthesis names them afresh. A point that no
 such move can mend gets a new function of at most four nets of the layout, true
 or inverted, on its own data pin. The functions are mapped by synthesis onto
-the spare kinds alone, and each gate takes the nearest free spare of its kind
-within 25 um of the pins that it drives. The step stops with an error where a
+the spare kinds alone. Each gate takes, among the free spares of its kind
+within 25 um of the pins that it drives, the one nearest to the mean place
+of the pins that it joins, and the gate with the fewest such spares chooses
+first. The step stops with an error where a
 point stays wrong or a gate finds no free spare, and then no cell is added.
 Before the layout is touched, the patched netlist is simulated against the
-copy at every point.
+copy at every point. The simulation only screens the patch. Sign-off's
+equivalence check proves the routed netlist against the copy.
 
 The touched nets are routed again incrementally. The router may also move
 wires of untouched nets nearby, so the step counts every net whose wiring

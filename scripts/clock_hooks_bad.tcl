@@ -122,14 +122,17 @@ switch $fault {
     none {
     }
     sram_hold {
-        # Three times the SRAM hold time, which no tap can meet, so that the
-        # branch climbs to the top of the tree.
+        # Six times the SRAM hold time, which no tap can meet, and three
+        # times the macros' early clock-to-output, so that the hold of the
+        # paths out of the macros never stops the branch before it climbs to
+        # the top of the tree.
         set file [open $::env(PROJECT_SDC_FILE)]
         set constraints [read $file]
         close $file
         set ::env(PROJECT_SDC_FILE) build/clock_hooks_bad/sram_hold.sdc
         set file [open $::env(PROJECT_SDC_FILE) w]
-        puts $file [string map {"-early 1.10 -cell_check" "-early 3.00 -cell_check"} $constraints]
+        puts $file [string map {"-early 1.10 -cell_check" "-early 6.00 -cell_check"
+                                "-early 0.90 -cell_delay" "-early 3.00 -cell_delay"} $constraints]
         close $file
     }
     no_driver {
