@@ -167,13 +167,19 @@ metal-report-selftest:
 	grep -q "^FAIL  total power .* not below the Vt level's" $(METAL)/compare_bad.log
 	grep "^FAIL" $(METAL)/compare_bad.log
 
-# Clock arrivals and worst paths of the layout that the chip takes, from
-# the metal level's sign-off parasitics.
+# Clock arrivals and worst paths of the layout that the chip takes, and the
+# worst paths through the change's gates, from the metal level's sign-off
+# parasitics.
 metal-reports:
 	status=0; \
 	$(MAKE) clock-report CLOCK_DEF=$(METAL_RESULTS)/6_final.def CLOCK_REPORT=$(METAL)/clock_report || status=1; \
 	$(MAKE) path-report PATH_DEF= PATH_DB=$(METAL_RESULTS)/6_final.odb PATH_SPEF_DIR=$(METAL_SIGNOFF)/parasitics \
 		PATH_REPORT=$(METAL)/path_report || status=1; \
+	for mode in func shift; do \
+		DB=$(METAL_RESULTS)/6_final.odb SPEF_DIR=$(METAL_SIGNOFF)/parasitics PATCH=$(METAL_MAP)/patch.txt MODE=$$mode \
+			$(PNR_RUN) -threads $(NUM_CORES) scripts/patch_paths.tcl > $(METAL)/patch_paths_$$mode.log 2>&1 || status=1; \
+		grep -E "^(eco_|PASS|FAIL)" $(METAL)/patch_paths_$$mode.log || status=1; \
+	done; \
 	exit $$status
 
 # The spares and the rerouted nets of the change, the whole strip and a
