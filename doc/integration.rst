@@ -5,11 +5,22 @@ Oberalp-SCCC return-link burst decoder: integration notes
 1. Design
 =========
 
-``sccc_dec_vt`` is the return-link burst decoder in the form that the chip
-takes, the frozen design ``sccc_dec`` after the Vt recovery ECO. The ECO
-swapped 8,688 LVT cells to RVT cells of the same footprint on the routed
-database (run 41). The outline, pins, placement and wiring are therefore those of
-``sccc_dec``, and the top module keeps that name in every view.
+``sccc_dec_metal`` is the return-link burst decoder in the form that the chip
+takes in release 1.3. It is the last of three levels built on one layout, as
+follows.
+
+- ``sccc_dec`` is the frozen design. Its base layers carry 1,140 spare cells
+  (specification, section 12.4), and its routed layout gets a hold repair
+  (specification, section 12.1).
+- ``sccc_dec_vt`` is its Vt recovery ECO, which swapped 6,278 LVT cells to RVT
+  cells of the same footprint on the routed database (run 49).
+- ``sccc_dec_metal`` is a metal-only ECO on the routed database of
+  ``sccc_dec_vt``. It leaves out the SRAM accesses whose data the decoding
+  never uses (specification, section 7.4), and nothing changes at the ports
+  (interface specification, section 6).
+
+The outline, pins and placement are therefore those of ``sccc_dec``, and the
+top module keeps that name in every view.
 
 The block is a flat ASAP7 macro of 337.392 x 96.390 um, a strip with the burst
 demodulator bank abutting its north edge and the on-board packet router across
@@ -19,31 +30,31 @@ asynchronous clocks, ``clk`` at 800 MHz and ``ring_clk`` at 50 MHz, and has one
 supply (``VDD``, ``VSS``) whose pins are the straps of its mesh on M8 and M9.
 Signals use M1 to M7, and the seven SRAMs lie inside the block.
 
-Both levels are signed off. The figures in these notes come from two runs, and
-each figure is marked with its run.
+All three levels are signed off. The figures in these notes come from one
+``make signoff`` from a clean checkout of commit ``4331d8a`` (run records
+"Release 1.3" and "ECO record, release 1.3"), which signed off each level in a
+run of its own. Each figure is marked with its run.
 
-- Run 40 is the sign-off of the frozen design of release 1.2 from a clean
-  checkout of commit ``48d4821`` (run record "Clock structure of release
-  1.2").
-- Run 41 is the sign-off of the ECO on run 40's layout, in the same
-  ``make signoff`` (the same run record, and "ECO record, release 1.2").
+- Run 48 is the sign-off of the frozen design.
+- Run 49 is the sign-off of the Vt recovery ECO on run 48's layout.
+- Run 50 is the sign-off of the metal-only ECO on run 49's layout.
 
-Most of them stand in the tables of sections 3.1, 4.2, 5.1 and 8, which are
-replaced from each new sign-off run. Figures that rest on the SRAMs'
+Most of them stand in the tables of sections 3.1, 4.2, 5.1, 8 and 9, which
+are replaced from each new sign-off run. Figures that rest on the SRAMs'
 typical-only models are estimates.
 
 2. Hand-off views
 =================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
-database of the Vt recovery ECO (level ``sccc_dec_vt``) and its sign-off
-parasitics, and ``make handoff-readback`` reads each of them back. The
-following table lists them.
+database of the metal-only ECO (level ``sccc_dec_metal``) and its sign-off
+parasitics (run 50), and ``make handoff-readback`` reads each of them back.
+The following table lists them.
 
 ==================================================  ======================================================
 File                                                Content
 ==================================================  ======================================================
-``sccc_dec.gds``                                    merged layout, a copy of the ECO's GDS
+``sccc_dec.gds``                                    merged layout, a copy of the metal level's GDS
 ``sccc_dec.lef``                                    abstract, 337.392 x 96.390 um
 ``sccc_dec.v``                                      netlist without taps, fillers and decap cells
 ``sccc_dec_lvs.v``                                  netlist with ``VDD`` and ``VSS``, decap cells included
@@ -56,7 +67,7 @@ The abstract places the signal pins on the edges and layers of section 3 and
 the supply pins ``VDD`` and ``VSS`` on the M8 and M9 straps (section 4.1).
 Every layer from M1 to M9 is blocked over the whole die, so no wire of the top
 crosses the block. The SRAMs are empty cells in the GDS, as in the kit, and
-must be replaced by the memories' own layout at the chip (section 9).
+must be replaced by the memories' own layout at the chip (section 10).
 
 Each timing model was written in a session with its own corner alone, from the
 functional SDC without its driving cells, with sign-off's parasitics.
@@ -84,8 +95,8 @@ the corners comes from the cells alone.
 
 Each signal pin lies on the edge that the specification gives its interface
 (section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
-M6. The following table gives their spans as placed in run 40's layout, which
-the ECO left unchanged. Positions are pin centres along the edge, measured from
+M6. The following table gives their spans as placed in run 48's layout, which
+neither ECO changed. Positions are pin centres along the edge, measured from
 the lower-left corner of the die.
 
 =======  ===========================================  ====  ======  ====================
@@ -95,7 +106,7 @@ North    ``clk``, ``rst_n``, ``s_axis_*``             149   M5, M7  x 172.908 to
 South    ``m_axis_*``                                 51    M5, M7  x 136.976 to 186.348
 West     ``scan_in``, ``scan_en``                     7     M4, M6  y 4.044 to 53.648
 West     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  11    M4, M6  y 58.000 to 65.040
-West     ``scan_out``                                 6     M4, M6  y 88.236 to 93.228
+West     ``scan_out``                                 6     M4      y 88.236 to 93.228
 East     ``ring_out_*``                               9     M4, M6  y 54.060 to 67.344
 =======  ===========================================  ====  ======  ====================
 
@@ -143,7 +154,7 @@ edge beside the ring inputs.
 The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
 M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
 1.2 um apart. The following table gives their positions in um, as the power
-grid script sets them and run 40's layout holds them. The count is for each net.
+grid script sets them and run 48's layout holds them. The count is for each net.
 
 =====  ==========  ======  ===================  ===================  =====================
 Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
@@ -166,21 +177,22 @@ carry the supply down to the cell rails, and each SRAM has a macro grid
 The specification allows a static IR drop of 3% per rail for the block and the
 chip together, because their drops add. The block keeps its sign-off figure,
 and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
-worse rail, in run 41 at a power of 34.4 mW on the workload at TT, 1.73%
-(12.1 mV), with 1.45% on ``VSS``. Run 40 gave the same. Both rest on the SRAMs'
-typical views and the SRAM powers of the requirements, so they are estimates.
-The following table shares the limit.
+worse rail, in run 50 at a power of 34.29 mW on the workload at TT, 1.43%
+(10.0 mV), with 1.28% on ``VSS``. Runs 48 and 49 gave 1.44% on ``VDD``. These
+figures rest on the SRAMs' typical views and the SRAM powers of the
+requirements, so they are estimates. The following table shares the limit.
 
 =========================  =====  ==============
 Share                      Drop   At 0.7 V (TT)
 =========================  =====  ==============
-Block, run 41 (estimate)   1.73%  12.1 mV
-Chip grid                  1.27%  8.9 mV
+Block, run 50 (estimate)   1.43%  10.0 mV
+Chip grid                  1.57%  11.0 mV
 Limit per rail             3.00%  21.0 mV
 =========================  =====  ==============
 
-Sixteen instances draw about 551 mW on the same workload (run 41, estimate),
-against 557 mW in release 1.1 and 737 mW in release 1.0.
+Sixteen instances draw about 549 mW on the same workload (run 50, estimate),
+against 551 mW in release 1.2, 557 mW in release 1.1 and 737 mW in release
+1.0.
 
 5. Clocks and port budgets
 ==========================
@@ -193,32 +205,35 @@ to the tiles, and ``ring_clk`` has a small tree at the west end
 (specification, section 12.1). The following table gives, for each clock and
 corner, the insertion delay from the clock pin to the register clock pins,
 with a BUFx4 (RVT) driving the pin as the constraints set it. The range, mean
-and skew come from the clock report of the ECO's layout in run 41 (``make
-eco-reports``, with the report's own extraction). The mean arrival that
+and skew come from the clock report of the metal level's layout (``make
+metal-reports``, with the report's own extraction). The mean arrival that
 sign-off measured and the largest offset of a port register from it come
-from run 40. The shift mode gives the same figures, and the ECO changed no
-cell that drives a clock net.
+from run 50. The shift mode gives the same figures. The Vt recovery ECO
+leaves every cell on a clock net alone, and the metal-only ECO rewired no
+clock net.
 
 ============  ======  ==============  =========  =========  =================  ===================
-Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 40 mean (ps)   Port registers (ps)
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 50 mean (ps)   Port registers (ps)
 ============  ======  ==============  =========  =========  =================  ===================
-``clk``       SS      269.7 to 296.9  287.3      27.2       282.9              6.8
-``clk``       TT      201.8 to 224.5  213.9      22.7       209.4              6.4
-``clk``       FF      164.0 to 184.2  173.4      20.2       168.7              7.2
-``ring_clk``  SS      98.0 to 108.9   106.6      10.9       105.1              2.6
-``ring_clk``  TT      72.8 to 82.0    78.9       9.1        77.5               2.3
-``ring_clk``  FF      58.8 to 67.6    63.7       8.8        62.3               3.2
+``clk``       SS      291.7 to 319.6  305.0      28.0       299.1              11.8
+``clk``       TT      217.2 to 238.4  226.8      21.1       221.4              8.8
+``clk``       FF      173.6 to 198.0  184.0      24.3       178.7              9.8
+``ring_clk``  SS      100.3 to 107.6  106.6      7.4        105.3              1.2
+``ring_clk``  TT      74.7 to 80.5    78.7       5.8        77.5               2.1
+``ring_clk``  FF      60.7 to 65.7    63.5       5.0        62.3               2.5
 ============  ======  ==============  =========  =========  =================  ===================
 
-Release 1.2 moves the mean ``clk`` arrival from 420.0 to 282.9 ps at SS,
-from 302.0 to 209.4 ps at TT and from 234.2 to 168.7 ps at FF. A chip tree
-balanced to release 1.1 would clock the block's registers 137 ps early at SS,
-which takes that much from the symbol input budget and from the router's
-hold on the decision outputs. The chip must balance the block's clock pin to
-the figures of the table above.
+The frozen design of release 1.3 was placed and routed again with its spare
+cells, and sign-off's mean ``clk`` arrival moves from 282.9 ps in release 1.2
+to 299.1 ps at SS, from 209.4 to 221.4 ps at TT and from 168.7 to 178.7 ps
+at FF. A chip tree balanced to release 1.2 would clock the block's registers
+16 ps late at SS, which takes that much from the output budgets of
+``s_axis_tready`` and the decision stream and from the hold of the symbol
+inputs. The chip must balance the block's clock pin to the figures of the
+table above.
 
-The seven SRAMs are clocked 96 to 101 ps ahead of the register mean at SS and
-61 to 66 ps ahead at FF, so that their inputs meet hold without delay cells.
+The seven SRAMs are clocked 83 to 87 ps ahead of the register mean at SS and
+49 to 53 ps ahead at FF, so that their inputs meet hold without delay cells.
 This happens inside the block. The port budgets count from the registers, and
 no SRAM pin is a port.
 
@@ -244,12 +259,12 @@ Ports                       Clock         Input   Output  Load
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The constraints take as their reference the register whose
-clock arrives nearest that mean, and the port registers lie within 8 ps of it
+clock arrives nearest that mean, and the port registers lie within 12 ps of it
 (section 5.1). For the chip this has two consequences.
 
 - The clock pin of the block must be balanced as a sink whose registers lie
-  the mean insertion delay behind it, which for ``clk`` is 282.9 ps at SS,
-  209.4 ps at TT and 168.7 ps at FF as sign-off measures it (run 40).
+  the mean insertion delay behind it, which for ``clk`` is 299.1 ps at SS,
+  221.4 ps at TT and 178.7 ps at FF as sign-off measures it (run 50).
 - The launching registers of the demodulator and the capturing registers of
   the router must be clocked when the edge reaches the block's registers on
   average. Where the demodulator is clocked later than that, the input budget
@@ -310,9 +325,10 @@ next instance's input budget, 10 ns each of the 20 ns period.
 
 The block has six scan chains, stitched by placement, each taking a slice of
 the strip from west to east, and reordered leaf by leaf of the clock tree once
-the tree is built. The following table gives them as stitched in run 40's
+the tree is built. The following table gives them as stitched in run 48's
 layout, with the lengths that the scan shift check of its netlist (``make
-scan-check``) found when it passed on all six. The ECO changed no connection.
+scan-check``) found when it passed on all six. Neither ECO changed a scan
+connection.
 
 =======  ===============  ================  ==========  ==================  =============
 Chain    Input            Output            Flip-flops  Clocks, in order    Output bits
@@ -339,8 +355,78 @@ shifting flip-flops, so their contents are not kept across a scan load. Capture 
 follows the placement and changes with each layout, and test patterns must be
 made from the netlist of the hand-off that the chip integrates.
 
-9. What the block leaves to the chip
-====================================
+9. Spare cells and metal-only changes
+=====================================
+
+9.1 Spare cells
+---------------
+
+The base layers carry spare gates in 95 clusters spread over the strip, so
+that a later fix of the logic can be made in the metal layers alone
+(specification, section 12.4). The following table gives their kinds and
+counts in run 48's layout (``make spare-report``) and the spares that the
+metal-only ECO of release 1.3 uses.
+
+===========  ======  ====================
+Cell         Count   Used in release 1.3
+===========  ======  ====================
+NAND2x1      95
+NOR2x1       95
+AND2x2       95      4
+OR2x2        95
+AOI21x1      95
+OAI21x1      95
+AO22x1       95
+INVx1        190
+BUFx4        95
+TIEHIx1      95
+TIELOx1      95
+All          1,140   4
+===========  ======  ====================
+
+Every spare is an RVT cell, and all but AND2x2, OR2x2 and BUFx4 have x1
+drive, which keeps the input load of a spare near 1 fF. Every standard cell
+lies within 25 um of a spare of each kind, close enough for a single-stage x1
+spare and its detour to fit a path with 100 ps of setup slack at SS. In run
+48's layout the largest distance is 19.0 to 20.8 um. Every spare input
+is tied low to its cluster's TIELOx1, and the spares and their tie nets are
+dont_touch, so repair leaves them alone. The spares take no part in scan or
+the clock tree. Release 1.3 uses four AND2x2 spares (``spare_58_and2``,
+``spare_68_and2``, ``spare_79_and2`` and ``spare_89_and2``) for the change of
+section 9.2.
+
+A metal-only fix of the block changes none of its base layers, as sign-off's
+frozen check confirmed for the change of run 50. The chip's own base layers
+therefore need no change when it takes such a fix, and only the metal layers
+are made again.
+
+9.2 Memory schedule of ``sccc_dec_metal``
+-----------------------------------------
+
+The metal-only ECO of release 1.3 leaves out the reads of the outer-to-inner
+banks and the phase memory in the first iteration, and their writes in the
+last, whose data the decoding never uses (specification, section 7.4). The
+following table gives the reads per burst at four windows of each SRAM that
+changed, as the power report of each level counts them on the workload
+(``make metal-report``). Each SRAM takes as many writes as reads.
+
+==================  ==================  ==================
+SRAM                Reads, run 49       Reads, run 50
+==================  ==================  ==================
+``u_o2i_even``      2,048               1,792
+``u_o2i_odd``       2,048               1,792
+``u_phase``         1,024               896
+==================  ==================  ==================
+
+The channel buffers and the inner-to-outer banks keep their accesses. Each
+SRAM clock gate follows the masked requests, so a removed access also
+removes its clock edge, which saves 0.41 mW of SRAM power at TT on the
+workload (run 50 against run 49, an estimate on typical-only views). The
+change has no effect at the ports. Every port, transfer, cycle and decided
+bit stays as in the frozen design (interface specification, section 6).
+
+10. What the block leaves to the chip
+=====================================
 
 The following points were not checked at block level, or rest on estimates.
 
@@ -356,9 +442,9 @@ The following points were not checked at block level, or rest on estimates.
   SRAM is clocked only in the cycles of its accesses, through a clock gate in
   its wrapper, and the power that the gates save rests on the same views.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
-  in runs 40 and 41. It also left 33,154 markers unjudged, in 14 rules that
-  stock blocks break too (run 41). The chip's DRC must cover the whole block.
-- Hold margin. The block keeps +16.1 ps of hold at FF (run 41) for the chip's
+  in runs 48 to 50. It also left 33,443 markers unjudged, in 14 rules that
+  stock blocks break too (run 50). The chip's DRC must cover the whole block.
+- Hold margin. The block keeps +15.4 ps of hold at FF (run 50) for the chip's
   flat timing, which has read hold a few ps worse than a block alone.
 - SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
   pins. LVS traced the metal and vias to the cells' pins and extracted no

@@ -860,7 +860,7 @@ a macro by 1.4 to 13.8 um, and no further cluster is needed, because the cells
 in the 5.4 um channels lie within reach of the clusters in the 10.8 um
 channels beside them. The 1,140 spare cells take 94.2 um2, 0.74% of the
 standard-cell area, and leak 0.10 uW at TT, 25 C. The largest distance from a
-cell to a spare of one kind is 19.2 to 20.8 um.
+cell to a spare of one kind is 19.0 to 20.8 um.
 
 RVT is chosen because a spare draws only leakage until it is used, and the
 budget above rests on RVT delays. The x1 drives keep the input load of a
