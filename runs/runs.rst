@@ -7,53 +7,63 @@ worst over all corners. Flow figures are the layout tool's estimates,
 sign-off figures come from extracted parasitics. Area is the standard-cell
 area without fillers, taps and macros.
 
-=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
-Run    Date        Commit    Stage          WNS (ps)   TNS     Hold      Overflow   DRC    Area (um2)
-=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
-1      2026-12-25  616ce28   placement      -7.7       -7.7    n/a       n/a        n/a    12,868
-2      2026-12-25  616ce28   global route   +25.0      0       +20.0     174        n/a    14,321
-3      2026-12-25  6d5e344   clock tree     +23.7      0       +6.6      n/a        n/a    13,600
-4      2026-12-25  6d5e344   global route   +16.2      0       met       0          n/a    13,709
-5      2026-12-25  6d5e344   final (flow)   +26.6      0       met       0          0      13,709
-6      2026-12-25  b037d54   sign-off       +35.6      0       +6.2      0          0      13,709
-7      2026-12-25  71d606d   sign-off       +35.6      0       +6.2      0          0      13,709
-8      2026-12-25  1029993   sign-off       +43.9      0       +7.2      0          0      13,637
-9      2026-12-25  fbdcf64   ECO sign-off   +20.6      0       +5.6      0          0      13,637
-10     2026-12-26  e50b9d1   sign-off       +42.6      0       +12.2     0          0      13,863
-11     2026-12-26  e50b9d1   ECO sign-off   +19.4      0       +12.2     0          0      13,863
-12     2026-12-26  e8f3395   release        +42.6      0       +12.2     0          0      13,863
-13     2026-12-26  e8f3395   ECO release    +19.4      0       +12.2     0          0      13,863
-14     2026-12-26  3f4faf3   sign-off       +42.6      0       +12.2     0          0      13,863
-15     2026-12-26  3f4faf3   ECO sign-off   +19.4      0       +12.2     0          0      13,863
-16     2026-12-26  1543682   final (flow)   +30.1      0       +12.5     0          0      13,863
-17     2026-12-26  3f02064+  power trial    n/a        n/a     n/a       n/a        n/a    n/a
-18     2026-12-26  3f02064+  power trial    n/a        n/a     n/a       n/a        n/a    n/a
-19     2026-12-26  d1c9804   power trial    n/a        n/a     n/a       n/a        n/a    n/a
-20     2026-12-26  d1c9804+  timing trial   +19.8      0       +12.6     n/a        n/a    n/a
-21     2026-12-26  c132b01+  timing trial   +39.4      0       +12.6     n/a        n/a    n/a
-22     2026-12-26  c132b01+  timing trial   +51.4      0       +11.7     n/a        n/a    n/a
-23     2026-12-26  c132b01+  timing trial   +55.7      0       +10.8     n/a        n/a    n/a
-24     2026-12-26  6a655b2   timing, power  +37.7      0       +12.8     0          0      13,540
-25     2026-12-26  63d4b0e   timing trial   +56.9      0       +12.3     n/a        n/a    n/a
-26     2026-12-26  21d0b1d   timing trial   +54.6      0       +12.5     n/a        n/a    n/a
-27     2026-12-26  7cfa608   timing trial   +70.3      0       +14.6     n/a        n/a    n/a
-28     2026-12-26  866d390   sign-off       +70.3      0       +14.6     0          0      12,796
-29     2026-12-26  866d390   ECO sign-off   +20.6      0       +14.6     0          0      12,796
-30     2026-12-26  866d390   release        +70.3      0       +14.6     0          0      12,796
-31     2026-12-26  866d390   ECO release    +20.6      0       +14.6     0          0      12,796
-32     2026-12-26  8004b6c+  clock trial    +42.1      0       +14.3     0          n/a    n/a
-33     2026-12-26  8004b6c+  clock trial    +31.4      0       +14.6     0          n/a    n/a
-34     2026-12-26  8004b6c+  clock trial    +65.7      0       +12.2     0          n/a    n/a
-35     2026-12-26  3534b55   clock trial    +86.0      0       +15.0     0          n/a    n/a
-36     2026-12-26  3534b55+  clock trial    +68.5      0       +13.4     0          n/a    n/a
-37     2026-12-26  3534b55+  clock trial    +75.1      0       +8.3      0          n/a    n/a
-38     2026-12-26  3534b55+  clock trial    +84.1      0       +13.9     0          n/a    n/a
-39     2026-12-26  ce8cece   clock trial    +85.4      0       +15.2     0          n/a    n/a
-40     2026-12-26  48d4821   sign-off       +93.5      0       +16.1     0          0      12,593
-41     2026-12-26  48d4821   ECO sign-off   +20.9      0       +16.1     0          0      12,593
-42     2026-12-26  48d4821   release        +93.5      0       +16.1     0          0      12,593
-43     2026-12-26  48d4821   ECO release    +20.9      0       +16.1     0          0      12,593
-=====  ==========  ========  =============  =========  ======  ========  =========  =====  ==========
+=====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
+Run    Date        Commit    Stage           WNS (ps)   TNS     Hold      Overflow   DRC    Area (um2)
+=====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
+1      2026-12-25  616ce28   placement       -7.7       -7.7    n/a       n/a        n/a    12,868
+2      2026-12-25  616ce28   global route    +25.0      0       +20.0     174        n/a    14,321
+3      2026-12-25  6d5e344   clock tree      +23.7      0       +6.6      n/a        n/a    13,600
+4      2026-12-25  6d5e344   global route    +16.2      0       met       0          n/a    13,709
+5      2026-12-25  6d5e344   final (flow)    +26.6      0       met       0          0      13,709
+6      2026-12-25  b037d54   sign-off        +35.6      0       +6.2      0          0      13,709
+7      2026-12-25  71d606d   sign-off        +35.6      0       +6.2      0          0      13,709
+8      2026-12-25  1029993   sign-off        +43.9      0       +7.2      0          0      13,637
+9      2026-12-25  fbdcf64   ECO sign-off    +20.6      0       +5.6      0          0      13,637
+10     2026-12-26  e50b9d1   sign-off        +42.6      0       +12.2     0          0      13,863
+11     2026-12-26  e50b9d1   ECO sign-off    +19.4      0       +12.2     0          0      13,863
+12     2026-12-26  e8f3395   release         +42.6      0       +12.2     0          0      13,863
+13     2026-12-26  e8f3395   ECO release     +19.4      0       +12.2     0          0      13,863
+14     2026-12-26  3f4faf3   sign-off        +42.6      0       +12.2     0          0      13,863
+15     2026-12-26  3f4faf3   ECO sign-off    +19.4      0       +12.2     0          0      13,863
+16     2026-12-26  1543682   final (flow)    +30.1      0       +12.5     0          0      13,863
+17     2026-12-26  3f02064+  power trial     n/a        n/a     n/a       n/a        n/a    n/a
+18     2026-12-26  3f02064+  power trial     n/a        n/a     n/a       n/a        n/a    n/a
+19     2026-12-26  d1c9804   power trial     n/a        n/a     n/a       n/a        n/a    n/a
+20     2026-12-26  d1c9804+  timing trial    +19.8      0       +12.6     n/a        n/a    n/a
+21     2026-12-26  c132b01+  timing trial    +39.4      0       +12.6     n/a        n/a    n/a
+22     2026-12-26  c132b01+  timing trial    +51.4      0       +11.7     n/a        n/a    n/a
+23     2026-12-26  c132b01+  timing trial    +55.7      0       +10.8     n/a        n/a    n/a
+24     2026-12-26  6a655b2   timing, power   +37.7      0       +12.8     0          0      13,540
+25     2026-12-26  63d4b0e   timing trial    +56.9      0       +12.3     n/a        n/a    n/a
+26     2026-12-26  21d0b1d   timing trial    +54.6      0       +12.5     n/a        n/a    n/a
+27     2026-12-26  7cfa608   timing trial    +70.3      0       +14.6     n/a        n/a    n/a
+28     2026-12-26  866d390   sign-off        +70.3      0       +14.6     0          0      12,796
+29     2026-12-26  866d390   ECO sign-off    +20.6      0       +14.6     0          0      12,796
+30     2026-12-26  866d390   release         +70.3      0       +14.6     0          0      12,796
+31     2026-12-26  866d390   ECO release     +20.6      0       +14.6     0          0      12,796
+32     2026-12-26  8004b6c+  clock trial     +42.1      0       +14.3     0          n/a    n/a
+33     2026-12-26  8004b6c+  clock trial     +31.4      0       +14.6     0          n/a    n/a
+34     2026-12-26  8004b6c+  clock trial     +65.7      0       +12.2     0          n/a    n/a
+35     2026-12-26  3534b55   clock trial     +86.0      0       +15.0     0          n/a    n/a
+36     2026-12-26  3534b55+  clock trial     +68.5      0       +13.4     0          n/a    n/a
+37     2026-12-26  3534b55+  clock trial     +75.1      0       +8.3      0          n/a    n/a
+38     2026-12-26  3534b55+  clock trial     +84.1      0       +13.9     0          n/a    n/a
+39     2026-12-26  ce8cece   clock trial     +85.4      0       +15.2     0          n/a    n/a
+40     2026-12-26  48d4821   sign-off        +93.5      0       +16.1     0          0      12,593
+41     2026-12-26  48d4821   ECO sign-off    +20.9      0       +16.1     0          0      12,593
+42     2026-12-26  48d4821   release         +93.5      0       +16.1     0          0      12,593
+43     2026-12-26  48d4821   ECO release     +20.9      0       +16.1     0          0      12,593
+44     2026-12-26  3a91c46+  spare trial     +89.0      0       +9.6      0          n/a    12,725
+45     2026-12-26  8a1f3f1   hold trial      +89.0      0       +15.4     0          0      12,725
+46     2026-12-26  28438cd   metal trial     n/a        n/a     n/a       0          0      12,725
+47     2026-12-26  fc01bdf   sign-off        +89.0      0       +15.4     0          0      12,725
+48     2026-12-26  4331d8a   sign-off        +89.0      0       +15.4     0          0      12,725
+49     2026-12-26  4331d8a   ECO sign-off    +20.3      0       +15.4     0          0      12,725
+50     2026-12-26  4331d8a   metal sign-off  +20.3      0       +15.4     0          0      12,725
+51     2026-12-26  4331d8a   release         +89.0      0       +15.4     0          0      12,725
+52     2026-12-26  4331d8a   ECO release     +20.3      0       +15.4     0          0      12,725
+53     2026-12-26  4331d8a   metal release   +20.3      0       +15.4     0          0      12,725
+=====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
 are described in the records of the clock tree and of the first sign-off.
@@ -114,3 +124,22 @@ the project's own checks passed, and the run wrote both levels' figures to
 the figure record (run records "Clock structure of release 1.2" and "ECO
 record, release 1.2"). Runs 42 and 43 are the release runs of both levels on
 that build (run record "Release 1.2").
+Run 44 is the frozen level with the spare cells of release 1.3, from the
+placed layout to the final DEF, judged by sign-off's structure, placement
+and slack checks alone: hold at FF read 9.6 ps on a scan hop into a gated
+branch. Run 45 added the hold repair after routing (run record "Release
+1.3", section 2). Run 46 is the metal-only change on run 44's layout, judged
+by sign-off's frozen, structure and equivalence checks, which passed with 15
+nets rerouted and no cell added or moved.
+Run 47 is a ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``fc01bdf``. The frozen level passed, but the clock hook self-test
+missed its message: with the spares, the SRAM branch of its fault stopped one
+level below the top of the tree. The run was stopped during the Vt level's
+sign-off. Its Vt layout served a check of the metal level, whose change,
+bench, coverage, mutants, gate-level and RTL checks passed.
+Runs 48 to 50 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``4331d8a``, release 1.3: the frozen level, the Vt
+recovery ECO and the metal-only ECO, each of which passed every check, and
+the project's own checks, which passed (run records "Release 1.3" and "ECO
+record, release 1.3"). Runs 51 to 53 are the release runs of the three
+levels on that build.
