@@ -29,6 +29,11 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 # sign-off needs.
 export CTS_TOOL_ARGS = -no_timing
 
+# Estimates in the tree step and at global routing follow the extraction
+# rules, so that the builder balances, and the repairs time, the wires that
+# the router lays.
+export ESTIMATE_TCL = $(CURDIR)/tools/estimate.tcl
+
 # ============================================================================
 # Simulation
 # ============================================================================
