@@ -356,3 +356,65 @@ No.   Failing case                                  Severity  Fix               
       release 1.2's placement (747.5 ps at the
       enables)
 ====  ============================================  ========  ====================================================  ==================================
+
+9. Eighth round
+===============
+
+The cases of the eighth round came from the clock tree below the trunk's
+fixed levels (specification, section 12.1): the wire estimate from the
+extraction rules, the leaf correction after routing, the 60 ps limit on
+clock-path slew, the two skew figures and the SRAM window at FF and SS. The
+plan was reviewed after the first routed trials of the draft (runs 65 to 68)
+and before its scripts landed, with the kit's tables and layer values and
+without running the flow. Slews on wires were estimated from the tables and
+an Elmore delay, so those figures are estimates.
+
+The following cases held. A size that moves a group by 1.5 ps at SS can
+move it 1.0 ps the other way at FF, but cell delays at FF are about half
+those at SS and the kit has one set of wire values, so a 26 ps spread at
+SS reads about 21 ps at FF and 26 ps at TT, and SS stays the binding corner.
+A scan hop into a leaf that the correction delays by a BUFx16f to BUFx6f
+swap loses about 5.2 ps of hold at FF, and the post-route hold repair,
+which runs after the correction with scan enable free, pads ends below
+12 ps. The correction walks up from register clock pins and never enters the
+SRAM branch, whose cells are not on a register's path, so it moves no
+SRAM's clock. All fourteen edges of the SRAM window table recompute from
+its leads and slacks. A later metal-only change keeps every cell in place,
+so a sized cell is an ordinary placed cell to it, and its spares stay
+within 25 um with 4.2 um to spare.
+
+The following table lists the findings, their severity, the fix and the run
+or check that covers each.
+
+====  ============================================  ========  ====================================================  ==================================
+No.   Failing case                                  Severity  Fix                                                   Covered by
+====  ============================================  ========  ====================================================  ==================================
+51    The leaf correction chooses sizes by arrival  serious   A size is refused where any pin that the cell or its  clock report at SS, TT and FF in
+      alone. A 48-flop leaf (about 35 fF) that a              driver drives would exceed 54 ps at SS on the         both modes on the final layout;
+      BUFx6f brings 14 ps later has 73.5 ps of                extracted wires. After the sized cells are routed,    the stage's lines "Clock leaves
+      slew at SS, BUFx4f 106 ps, and nothing                  the stage extracts again and reports the sized        after routing"
+      checks clock slew after the correction                  cells' worst load slew. The clock report fails any
+                                                              pin over 60 ps. The flow itself does not stop, so
+                                                              that the layout whose figures fail can still be read
+52    The 26 ps late window leaves 5.2 ps of the    serious   Window narrowed to 22 ps late (21 ps at mid derate).  clock report at every corner;
+      30 ps bound at mid derate, while the two                After the routing of the sized cells the layout is    sign-off's clock skew recorded
+      extractions have read 5.8 ps apart, so a                extracted again, the spread reported and a second     beside it in the run record
+      group corrected to the window's early edge              pass made. Sign-off's skew figure is recorded beside
+      can read 30.3 ps at sign-off. Arrivals are              the clock report's
+      not read again after the rerouting
+53    The plan says that sign-off bounds the skew   low       Section 12.1 calls 30 ps the specification's own      clock report self-test (a weak
+      of every register to 30 ps, while it bounds             bound, enforced by the clock report, which fails      leaf must fail skew and slew)
+      only registers on port paths (5% of the                 above it
+      period) and reports the skew as a figure
+54    A recursion's registers may sit on two        low       No change. The correction walks every cell of the     post-route hold repair; sign-off
+      leaves of one register gate, and a resized              builder's trees. Hold on paths between two leaves is  setup at SS on the final layout
+      leaf then costs the loop up to 14.8 ps of               repaired after it, and sign-off times setup on the
+      setup at SS and 5.2 ps of hold at FF                    final layout (+84.1 ps at SS on release 1.4)
+55    The SRAM text gives 9.9 ps to the common      low       Margins stated against each SRAM's own edges (9.9 ps  clock report's SRAM lines at FF
+      window's lower edge, while ``u_chbuf_1``                at FF, 17.9 ps at SS) and as the shift that the       and SS
+      leads it by only 5.4 ps                                 whole branch may take
+56    The slew derivation quotes a hold arc that    low       The binding hold arc is quoted (0.27 ps per ps of     the tree step's "Clock slew"
+      does not bind, and a BUFx4f stage whose own             slew above 40 ps), and the BUFx4f example is          lines; clock report
+      output slew is 71 ps                                    replaced by a table of the loads at which each clock
+                                                              cell reaches 60 and 54 ps at SS
+====  ============================================  ========  ====================================================  ==================================

@@ -701,8 +701,8 @@ every register gate, their cells, sizes and leaves, and the delay that it
 adds where a branch of one tree would come early. The 100 um buffer distance
 below applies to its trees; the trunk's stages are set by the BUFx24 stage
 on M6, so the builder's warning that cells stand up to 114 um apart refers
-to the trunk. Clock wires are estimated on M5, as below.
-The router takes the trunk's long nets on M6 (64%) and M7 (35%).
+to the trunk. The router takes the trunk's long nets on M6 (64%) and M7
+(35%).
 
 The builder builds for balance alone and does not look at the data paths
 (tool notes, section 8). Built with regard to the data paths, the same trunk gave a
@@ -761,10 +761,11 @@ walls. The builder starts a tree below the trunk's column buffer and behind
 each clock gate with its root cell, BUFx16f, which has the input pin of BUFx12f and
 BUFx24, two thirds of BUFx24's internal energy, and drives the 48
 flip-flops that synthesis puts behind one gate. Skew is bounded at 30 ps,
-and each leaf aims at a slew of 37.5 ps at its flip-flops and drives at most
-64 clock pins. Clock wires are estimated on M5, and the builder gives the
-upper levels of its trees double spacing at the default width, while the
-leaf nets keep the default rule.
+and each leaf drives at most 64 clock pins and aims at a slew of 46.2 ps at
+its flip-flops, which the builder takes from the constraints' 60 ps limit
+on clock paths (below). The builder gives the upper levels of its trees double
+spacing at the default width, while the leaf nets keep the default rule.
+Wires are estimated as described under "Wire estimate" below.
 
 Release 1.2 derived the longest branch, pin to a flip-flop at the far end of
 tile 1 or 3, as nine levels and about 310 ps at SS (the run record "Clock
@@ -782,6 +783,142 @@ one register gate, so that a metric set of an engine hangs on one gate and
 one leaf, and launch and capture of a recursion share their clock path.
 ``ring_clk`` has a small tree of its own at the west end.
 
+Wire estimate
+~~~~~~~~~~~~~
+
+The builder balances its trees on estimated wires, so the routed tree has
+the skew of the estimate plus the estimate's error. Release 1.4 priced every
+clock wire as M5 (19 ohm and 0.17 fF per um). The router lays the clock
+nets on the layers of the following table (release 1.4, run 61, 58.3 mm of
+clock wire). Leaf nets, which end on M1 pins in the rows, run mostly on M2
+to M4, the builder's upper levels on M4 and M5, and the trunk on M6 and M7.
+M3 has about twice the resistance of M5 per micron, M2 2.4 times.
+
+=====  ========  ===========================
+Layer  Share     Resistance (ohm/um, est.)
+=====  ========  ===========================
+M2     8.8%      46
+M3     27.0%     36
+M4     23.4%     20
+M5     12.9%     19
+M6     16.1%     12
+M7     11.8%     13
+=====  ========  ===========================
+
+Compared register by register with the routed and extracted layout at SS
+(clock report), the M5 estimate of release 1.4's tree read 14.7 ps late on
+average and was off by up to 13 ps either way about that mean (standard
+deviation 3.0 ps), so registers that the builder saw as balanced spread by
+32 ps once routed. The estimate is therefore made to follow the router, not
+the reverse: the tree step reads the kit's extraction rules, the same ones
+by which the routed layout is extracted, and prices each net on the layers
+that its length and fan-out will give it. On the same tree this estimate
+reads 0.1 ps from the routed mean, with a deviation of 1.7 ps and at most
+7.4 ps. A layer range for clock nets was not chosen, because every leaf
+net must come down to M1 pins in 0.27 um rows, so a range from M4 up would
+add a via stack at each of the 20,850 register pins and still leave the pin
+access on M2 and M3. The whole tree step, the builder and the repairs after
+it, works on these estimates, and so does the repair after global routing,
+which had padded paths out of the SRAMs on the platform's own wire values.
+
+Leaf correction after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What the estimate still misses, and what the builder leaves unbalanced
+between small gated branches, is corrected from routed arrivals. After
+detailed routing and before the post-route hold repair, the layout is
+extracted, and each ``clk`` register's late clock arrival at SS is read
+(derated by 5%, as sign-off reads it). The registers are sorted, and the
+22 ps window that holds the most of them is found. 22 ps late is about
+21 ps at mid derate, which leaves 9 ps of the 30 ps bound for sign-off's
+own extraction, which has read up to 6 ps apart (below). The flow script finds the
+cells of the builder's trees by walking up from each register's clock pin
+through buffers and register clock gates until it meets a cell kept from
+sizing (the trunk and the engine gates). Among the cells whose registers
+all lie on one side of the window's middle with some of them outside it, the
+one with the most registers outside is tried in every other size of its
+kind (BUFx4f to BUFx24, or ICGx1 to ICGx5). A smaller cell loads its
+driver less, so it can come out earlier as well as later. A size is
+refused where any pin that the cell or its driver drives would exceed
+54 ps of slew at SS, because a small cell on a full leaf (48 flip-flops and
+their wire, about 35 fF) reaches 73 ps with BUFx6f and over 100 ps with
+BUFx4f, and a large one loads a register gate past its own limit. Of the other
+sizes, the one that brings the registers closest to the window is kept if
+it brings them closer at all, and the cell is not tried again otherwise.
+Timing is updated after each trial on the extracted wires. The sized cells
+are then placed with every other cell locked, their nets are routed again,
+the layout is extracted again and the stage reports the registers' spread
+and the sized cells' worst load slew. The rerouted nets move some arrivals
+by a few ps, so a second pass runs on the new extraction. The post-route
+hold repair follows, and the clock report checks both bounds on the final
+layout. A sized cell stays on its leaf, so a
+one-cycle recursion, whose launch and capture registers share a leaf,
+keeps its clock path, and a scan hop or data path between two leaves sees
+the change like any skew, which the hold repair after it covers.
+
+Clock slew
+~~~~~~~~~~
+
+Both modes' constraints hold every clock-path pin to 60 ps of transition
+(``set_max_transition -clock_path``) at every corner. The figure comes from
+the kit's tables at SS. SDFHx1's clock-to-output (fall, 1.44 fF) is 85.6,
+92.5 and 103.3 ps at clock slews of 20, 40 and 80 ps, and its binding hold
+time (20 ps data slew) 2.9, 9.0 and 19.9 ps, so above 40 ps each ps of
+clock slew costs 0.27 ps of clock-to-output and as much of hold. ICGx1's
+clock to gated clock into 2.88 fF is 29.0, 31.1 and 33.6 ps. Two registers
+whose clock pins lie at 20 and 60 ps of slew differ by about 12 ps of
+clock-to-output and 11 ps of hold time, which a launch and capture pair
+reads like skew, and beyond 60 ps the difference grows by a third of the
+added slew. The limit equals sign-off's on register clock pins at TT and is
+extended to every pin of the tree and to every corner. The following table
+gives the load at which each clock cell's output reaches 60 ps at SS, and
+54 ps, to which the flow sizes the tree.
+
+=========  ======  ======  =========  ======  ======
+Cell       60 ps   54 ps   Cell       60 ps   54 ps
+=========  ======  ======  =========  ======  ======
+BUFx4f     19.0    16.9    ICGx1      4.8     4.3
+BUFx6f     28.1    25.0    ICGx2      9.6     8.6
+BUFx12f    51.7    46.0    ICGx3      14.2    12.6
+BUFx16f    64.0    56.8    ICGx4      18.7    16.6
+BUFx24     78.4    69.1    ICGx5      22.7    20.0
+=========  ======  ======  =========  ======  ======
+
+Loads are in fF, including wire. The builder aims its leaves at 46.2 ps
+from this limit. After the tree, every cell of the builder's trees and of the
+SRAM branch whose loads read more than 54 ps at SS on the estimate is
+given the next size up until they do not. The trunk's cells are kept from
+sizing. Its root drives the side buffers over 106 and 113 um, and their
+inputs read 57.3 to 57.7 ps at SS once routed (runs 67 and 69), the worst
+pins of the tree. Routing the three trunk nets at twice the width and
+spacing left that figure at 57.3 ps, moved the builder's trees 7 ps later
+and added 390 hold buffers (run 69), so the trunk keeps the default rule. The clock report reads the slew at
+every pin from each clock port to the register and macro clock pins, through
+buffers and gates, at SS, TT and FF in both modes, and fails where one is
+over the constraints' limit.
+
+Skew figures
+~~~~~~~~~~~~
+
+The skew bound of 30 ps over every ``clk`` register is this
+specification's own. Sign-off reports a skew figure without a limit and
+bounds only the registers on port paths (within 5% of the period of their
+mean); the clock report enforces the 30 ps bound and fails above it. Two
+figures of skew are therefore recorded for each layout. Sign-off's clock
+skew is the spread of the clock latency over every
+``clk`` register clock pin of the block, without macro pins, on sign-off's
+own extraction at each corner. The clock report's figure is the spread
+over the same 20,850 register clock pins, each taken midway between its
+early and late arrival, on the flow's extraction of the same layout at SS,
+TT and FF in both modes. The two extractions differ, so the clock report
+has read up to 6 ps more (32.2 against 26.4 ps at SS on release 1.4), most
+of it on leaves with long M2 and M3 wires. Macro clock pins are held to the
+SRAM window below instead, and ``ring_clk`` registers to the same 30 ps
+bound.
+
+SRAM clocks
+~~~~~~~~~~~
+
 The SRAMs are clocked ahead of the registers around them. Each macro view asks
 50 ps of hold at its inputs (55 ps with the SRAM derate), more than a
 flip-flop's clock-to-output at FF, and gives 218 ps from clock to output. An
@@ -789,54 +926,67 @@ SRAM whose clock arrives with the registers that launch into it needs, at FF,
 the 55 ps of hold, the 8 ps hold uncertainty, the 20 ps hold margin and the 5%
 derates on the clock paths that the two do not share (about 17 ps), less the
 launching flip-flop's 40 ps of clock-to-output, about 60 ps of delay on every
-input when the launching flip-flop drives the SRAM pin straight. Release 1.2
-took 60 ps as the window's lower edge and 150 ps as its upper edge, from the
-macros' clock-to-output at FF. The routed paths of release 1.4 set both
-edges instead (run 55, ``make clock-report``, which gives each SRAM's lead
-and the worst hold and setup slack of the paths into and out of it at each
-corner). The window is the range of leads at FF over which every SRAM input
-keeps the 20 ps hold margin at FF and every path out of an SRAM keeps it at
-SS. The lead at SS is about 1.6 times the lead at FF, and the shortest paths
-out of the macros meet it with the macro's slow clock-to-output, so their
-hold binds at SS rather than at FF. Setup into the macros keeps more than
-740 ps at SS and bounds nothing.
+input when the launching flip-flop drives the SRAM pin straight. The lead of
+an SRAM is the time by which its clock pin's arrival comes before the mean
+arrival at the registers, and it is bounded at both ends. A larger lead
+gives the inputs more hold, and takes hold from the paths out of the macro
+into the registers.
 
-========================  ==========  ============  =============  ============
-SRAM                      Lead at FF  Hold in, FF   Hold out, SS   Window at FF
-========================  ==========  ============  =============  ============
-``u_chbuf_0``             61.3        51.2          41.5           30 to 74
-``u_chbuf_1``             59.3        36.1          46.1           43 to 75
-``u_i2o_even``            64.8        40.7          40.4           44 to 77
-``u_i2o_odd``             63.7        43.0          35.6           41 to 73
-``u_o2i_even``            63.2        41.0          38.8           42 to 75
-``u_o2i_odd``             63.6        44.2          34.0           39 to 72
-``u_phase``               63.1        43.3          40.8           40 to 76
-========================  ==========  ============  =============  ============
+The window of leads is derived at FF and at SS from routed paths without
+hold buffers at the macro pins (run 67, ``make clock-report``, which gives
+each SRAM's lead and the worst hold and setup slack of the paths into and out
+of it at each corner). Each hold slack moves one ps with each ps of lead, so
+the lower edge is the lead less the input hold slack above the 20 ps margin,
+and the upper edge the lead plus the output hold slack above it. The lower
+edge binds at FF, where the macro's hold time is largest against the
+flip-flops' clock-to-output, and the upper edge at SS, where the lead is
+about 1.6 times that at FF while the shortest paths out of the macro start
+from the macro's slow clock-to-output. The other two edges lie far off
+(lower edge at SS below 0 ps, upper edge at FF above 140 ps). Release 1.4's
+window (44 to 72 ps at FF) was taken from paths out of ``u_o2i_odd`` that
+held 10 hold buffers. Those buffers were put in by the hold repair after the
+tree, where the M5 estimate read the registers' clocks about 15 ps late and
+so the paths out of the macros 15 ps short of hold. With the estimate of
+the extraction rules the same lead needs none.
 
-Times are in ps. Each edge moves one ps with each ps of lead at FF, and by
-1/1.6 ps for the output hold at SS. The common window is 44 to 72 ps at FF,
-and every SRAM's lead lies inside it with at least 7 ps to spare at either
-edge.
+The following table gives each SRAM's lead and hold slacks at FF and SS in
+run 67, and the two binding edges.
+
+================  ==========  ===========  ==========  =============  ============  ============
+SRAM              Lead, FF    Hold in, FF  Lead, SS    Hold out, SS   Lower edge,   Upper edge,
+                                                                      FF            SS
+================  ==========  ===========  ==========  =============  ============  ============
+``u_chbuf_0``     57.1        40.8         93.9        47.3           36.3          121.2
+``u_chbuf_1``     55.4        30.7         91.9        48.1           44.7          120.0
+``u_i2o_even``    59.5        32.8         94.9        64.0           46.7          138.9
+``u_i2o_odd``     60.8        36.8         97.3        37.9           44.0          115.2
+``u_o2i_even``    59.2        34.6         95.9        56.2           44.6          132.1
+``u_o2i_odd``     59.1        39.1         96.2        54.7           40.0          130.9
+``u_phase``       59.9        29.9         96.3        48.2           50.0          124.5
+================  ==========  ===========  ==========  =============  ============  ============
+
+Times are in ps. Each SRAM's lead lies inside its own window with at least
+9.9 ps to its lower edge at FF (``u_phase``) and 17.9 ps to its upper edge
+at SS (``u_i2o_odd``), so the whole branch may come 9.9 ps later or 17.9 ps
+earlier. The target is 5 ps to each edge. A branch one BUFx12f stage later
+(run 65) led by 45.0 to 50.7 ps at FF and needed seven hold buffers at the
+inputs of three SRAMs, and a BUFx4f or BUFx6f tap (runs 66 and 68) left
+5.2 and 7.8 ps to the lower edge. The branch of release 1.4 is therefore
+kept.
 
 The seven SRAM clock gates hang on one branch of their own. A BUFx24 amid the
 gates drives them, and a BUFx12f beside the trunk's root drives the BUFx24
 from the root's net, so that the trunk sees one more input pin and none of
 the wire to the column. The root's net is the earliest one below the clock
 port's own net, which would load the block's clock pin. The tap is thus part
-of the trunk and fixed by the plan; release 1.2 and 1.3 instead walked it up
-from a leaf while an SRAM input missed the hold margin, and on release 1.3's
-layout it stopped one level below the top, with the SRAM clocks only 49 to
-53 ps ahead of the registers at FF. From the root's net they lead by 59 to
-65 ps at FF and 97 to 103 ps at SS once routed (run 55). Driven straight from
-the root's net without the tap buffer, the SRAMs led by about 15 ps more,
-the paths out of them fell to 13 ps of hold at the tree step, and hold
-repair added 0.05 mW of buffers (run 56). After the tree the flow reports
-the guards: setup into the macros and the gates' enables, and hold of the
-paths from the macro outputs. Where an SRAM input still misses the hold
-margin, hold repair pads it. Each SRAM keeps a BUFx12f of its own between its gate and its clock
-pin, because the pin loads 25 fF. Every driver from ``clk`` to the tap must be
-a buffer, and the flow stops where one is an inverter, because a gate fed from
-an inverted clock would pass its enable in the wrong phase.
+of the trunk and fixed by the plan. After the tree the flow reports the
+guards: setup into the macros and the gates' enables, and hold of the paths
+from the macro outputs. Where an SRAM input still misses the hold margin,
+hold repair pads it. Each SRAM
+keeps a BUFx12f of its own between its gate and its clock pin, because the
+pin loads 25 fF. Every driver from ``clk`` to the tap must be a buffer, and
+the flow stops where one is an inverter, because a gate fed from an inverted
+clock would pass its enable in the wrong phase.
 
 The registers that capture the symbol and decision stream inputs stay on the
 tree with the others. Their port budgets count from the mean register
