@@ -56,8 +56,8 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # earlier layout. Hooks of later stages clear only the stages from theirs on.
 PLACE_HOOKS = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
 	flow/pin_plan.tcl flow/regions_release.tcl flow/spare_cells.tcl $(wildcard flow/scan_*.tcl)
-CTS_HOOKS   = $(wildcard flow/clock_tree*.tcl) tools/tools.mk
-ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl)
+CTS_HOOKS   = $(wildcard flow/clock_tree*.tcl) flow/clock_trunk.tcl tools/tools.mk tools/estimate.tcl
+ROUTE_HOOKS = flow/global_route.tcl $(wildcard flow/route_*.tcl) tools/estimate.tcl
 FINAL_HOOKS = $(wildcard flow/final_*.tcl)
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC) $(PLACE_HOOKS)
@@ -127,7 +127,7 @@ gds: final
 # sign-off and checks of its own.
 # SIGNOFF_FLAGS = --record writes every level's figures to runs/signoff.csv,
 # after a change that moves them.
-OWN_CHECKS    = clock-report clock-trunk-report clock-trunk-report-selftest scan-check vt-share-final check-floorplan clock-hooks-selftest spare-report \
+OWN_CHECKS    = clock-report clock-report-selftest clock-trunk-report clock-trunk-report-selftest scan-check vt-share-final check-floorplan clock-hooks-selftest route-clock-selftest spare-report \
 	spare-report-selftest spare-cells-selftest xcheck assertions
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
@@ -229,6 +229,16 @@ clock-hooks-selftest:
 	grep -h "Clock schedule: SRAM branch" $(HOOKS_BAD)/none_after.log $(HOOKS_BAD)/sram_hold.log
 	grep -h "ERROR FLW-09[35]" $(HOOKS_BAD)/*.log
 
+# The leaf correction after routing must stop when no register is on clk.
+ROUTE_CLOCK_BAD = build/route_clock_bad
+.PHONY: route-clock-selftest
+route-clock-selftest:
+	mkdir -p $(ROUTE_CLOCK_BAD)
+	! DB=$(RESULTS)/5_route.odb RESULTS_DIR=$(ROUTE_CLOCK_BAD) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(PNR_RUN) scripts/route_clock_bad.tcl > $(ROUTE_CLOCK_BAD)/no_clk.log 2>&1
+	grep "^Fault:" $(ROUTE_CLOCK_BAD)/no_clk.log
+	grep "FLW-0953" $(ROUTE_CLOCK_BAD)/no_clk.log
+
 # Every spare cell hook error exit must stop on a bad input: the hook run a
 # second time, libraries without the RVT cells, a layout without rows, and a
 # cell 200 um beyond the core. A cell 10 um beyond it must get a cluster of
@@ -318,16 +328,33 @@ clock-trunk-report-selftest:
 	! DB=$(RESULTS)/3_place.odb $(PNR_RUN) scripts/clock_trunk_report.tcl > $(TRUNK_REPORT)/selftest.log 2>&1
 	grep "FAIL  no fixed cell clkbuf_trunk_root" $(TRUNK_REPORT)/selftest.log
 
-CLOCK_REPORT ?= $(BUILD)/clock_report
-CLOCK_DEF    ?= $(FINAL_DEF)
+# The skew bound is that of specification section 12.1, over every register
+# of a clock at each corner.
+CLOCK_REPORT     ?= $(BUILD)/clock_report
+CLOCK_DEF        ?= $(FINAL_DEF)
+CLOCK_SKEW_LIMIT  = 30
 clock-report:
 	mkdir -p $(CLOCK_REPORT)
 	status=0; for mode in func shift; do for corner in slow typical fast; do \
 		DEF=$(CLOCK_DEF) MODE=$$mode CORNER=$$corner SPEF=$(CLOCK_REPORT)/$$mode.$$corner.spef \
+			SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 			$(PNR_RUN) scripts/clock_report.tcl \
 			> $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
 		grep -E "^(clock|FAIL|PASS)" $(CLOCK_REPORT)/$$mode.$$corner.log || status=1; \
 	done; done; exit $$status
+
+# The clock report must fail on a layout whose column tree is swapped for
+# RVT buffers, which leaves its registers late and their clock edges slow.
+CLOCK_BAD = $(BUILD)/clock_report_bad
+.PHONY: clock-report-selftest
+clock-report-selftest:
+	mkdir -p $(CLOCK_BAD)
+	DEF=$(CLOCK_DEF) BAD_DEF=$(CLOCK_BAD)/bad.def $(PNR_RUN) scripts/clock_report_bad.tcl > $(CLOCK_BAD)/fault.log 2>&1
+	grep "^Fault:" $(CLOCK_BAD)/fault.log
+	! DEF=$(CLOCK_BAD)/bad.def MODE=func CORNER=slow SPEF=$(CLOCK_BAD)/func.slow.spef SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_BAD)/func.slow.log 2>&1
+	grep "^FAIL  clk func slow: skew" $(CLOCK_BAD)/func.slow.log
+	grep "^FAIL  clk func slow: clock slew" $(CLOCK_BAD)/func.slow.log
 
 # Worst setup paths at SS and hold paths at FF in each mode, clock arrivals
 # by sink group, the skew of the worst endpoints and the hold buffers at the

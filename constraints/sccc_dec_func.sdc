@@ -13,6 +13,10 @@ set_clock_uncertainty -hold  8   [get_clocks clk]
 set_clock_uncertainty -setup 400 [get_clocks ring_clk]
 set_clock_uncertainty -hold  8   [get_clocks ring_clk]
 
+# Clock-path transitions are held to 60 ps at every corner, which keeps
+# clock-to-output and clock gate delays on the flat part of their tables.
+set_max_transition 60 -clock_path [all_clocks]
+
 # ============================================================================
 # Case analysis
 # ============================================================================

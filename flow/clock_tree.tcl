@@ -5,9 +5,14 @@
 # ============================================================================
 # Clock wire estimate
 # ============================================================================
-# The platform prices clock wires at M1-like resistance; the tree is routed
-# on M5 and above, so it is estimated on M5.
+# The platform prices clock wires at M1-like resistance. The tool include's
+# estimate hook prices every wire of the tree step by the extraction rules,
+# on the layers that the router will use, so that the builder balances the
+# tree as it will be extracted. M5 stands in where no hook is given.
 set_wire_rc -clock -layer M5
+if {[info exists ::env(ESTIMATE_TCL)]} {
+    source $::env(ESTIMATE_TCL)
+}
 
 # ============================================================================
 # Clock cells

@@ -94,6 +94,56 @@ report_clock_skew
 report_checks -path_delay min -digits 1
 
 # ============================================================================
+# Clock slew
+# ============================================================================
+# Every clock pin is held to the constraints' 60 ps at SS, and the tree is
+# built to 54 ps on the estimate, which follows extraction. A clock cell of
+# the builder's trees or the SRAM branch whose loads see more is given the
+# next size up until they don't, or it has the largest. The trunk's cells
+# are kept from sizing.
+set slew_target 54.0
+set slew_sizes  [list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                      {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}]
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach term [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $term] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+set resized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || !([string match clkbuf_* [$inst getName]] || [string match ICG* $master])} {
+        continue
+    }
+    set row ""
+    foreach sizes $slew_sizes {
+        if {$master in $sizes} {
+            set row $sizes
+        }
+    }
+    if {$row eq "" || [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet] eq "NULL"} {
+        continue
+    }
+    set before [worst_load_slew $inst]
+    set index [lsearch -exact $row $master]
+    while {[worst_load_slew $inst] > $slew_target && [incr index] < [llength $row]} {
+        replace_cell [sta::db_to_sta_inst $inst] [lindex $row $index]
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        puts [format "Clock slew: %-50s %s -> %s, %.1f -> %.1f ps" [$inst getName] $master \
+                  [[$inst getMaster] getName] $before [worst_load_slew $inst]]
+        incr resized
+    }
+}
+puts "Clock slew: $resized cells sized for $slew_target ps at SS"
+
+# ============================================================================
 # Setup and hold repair
 # ============================================================================
 # The tool include may add options to the hold repair.

@@ -3,6 +3,15 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Wire estimate
+# ============================================================================
+# The repair after global routing times the wires as the tree step does, by
+# the tool include's estimate hook where it gives one.
+if {[info exists ::env(ESTIMATE_TCL)]} {
+    source $::env(ESTIMATE_TCL)
+}
+
+# ============================================================================
 # Layer adjustments
 # ============================================================================
 # Horizontal wires between the tiles and the column can cross the

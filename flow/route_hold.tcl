@@ -15,6 +15,13 @@ set block       [ord::get_db_block]
 # The timer reads the extraction back from a SPEF, as in the final report.
 define_process_corner -ext_model_index 0 X
 
+# ============================================================================
+# Clock leaves
+# ============================================================================
+# Leaves are corrected first, since they move the hold of the paths between
+# them.
+source [file join [file dirname [info script]] route_clock.tcl]
+
 proc short_hold_ends {floor spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef

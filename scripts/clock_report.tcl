@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
 # clock_report.tcl: clock skew, insertion delay and pin slew
 # ----------------------------------------------------------------------------
-# Reads DEF (a routed layout), MODE and CORNER (slow, typical or fast), and
-# the mode's SDC from CLOCK_SDC_DIR, constraints/ by default, and writes the
-# extracted parasitics to SPEF. One mode and one corner a session, as
-# sign-off times them.
+# Reads DEF (a routed layout), MODE and CORNER (slow, typical or fast),
+# SKEW_LIMIT in ps and the mode's SDC from CLOCK_SDC_DIR, constraints/ by
+# default, and writes the extracted parasitics to SPEF. One mode and one
+# corner a session, as sign-off times them.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_dir  [expr {[info exists ::env(CLOCK_SDC_DIR)] ? $::env(CLOCK_SDC_DIR) : "constraints"}]
 set mode     $::env(MODE)
 set corner   $::env(CORNER)
 set tag      [dict get {slow SS typical TT fast FF} $corner]
+set skew_limit $::env(SKEW_LIMIT)
 
 # ============================================================================
 # Libraries and layout
@@ -149,6 +150,11 @@ foreach clock {clk ring_clk} {
                   $clock $mode $corner $name {*}$slacks]
     }
     report_clock_latency -clock $clock -digits 1
+    if {$high - $low > $skew_limit} {
+        puts [format "FAIL  %s %s %s: skew %.1f ps over the bound of %s ps" \
+                  $clock $mode $corner [expr {$high - $low}] $skew_limit]
+        set failed 1
+    }
     if {$limit ne "" && $worst_slew > $limit} {
         puts [format "FAIL  %s %s %s: clock slew %.1f ps at %s over the SDC limit of %s ps" \
                   $clock $mode $corner $worst_slew $worst_pin $limit]
@@ -159,4 +165,8 @@ foreach clock {clk ring_clk} {
 if {$failed} {
     exit 1
 }
-puts "PASS  $mode $corner: clock slew within [expr {$limit eq {} ? {the SDC, which sets no clock limit} : "$limit ps"}]"
+if {$limit eq ""} {
+    puts "FAIL  $mode $corner: the SDC sets no clock slew limit"
+    exit 1
+}
+puts "PASS  $mode $corner: skew within $skew_limit ps, clock slew within $limit ps"

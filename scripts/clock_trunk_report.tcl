@@ -30,6 +30,12 @@ read_sdc constraints/sccc_dec_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Estimates as in the tree step
+if {[info exists ::env(ESTIMATE_TCL)]} {
+    set ::env(RCX_RULES) $platform/rcx_patterns.rules
+    source $::env(ESTIMATE_TCL)
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
