@@ -45,6 +45,9 @@ foreach name {SCAN_EN_FREE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN} {
     }
 }
 set ::env(PROJECT_SDC_FILE) constraints/sccc_dec_func.sdc
+if {![info exists ::env(RCX_RULES)]} {
+    set ::env(RCX_RULES) $platform/rcx_patterns.rules
+}
 
 # Timing repair is the flow's own step, which is not run here.
 if {[info commands repair_timing_helper] eq ""} {
