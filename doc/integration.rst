@@ -6,14 +6,14 @@ Oberalp-SCCC return-link burst decoder: integration notes
 =========
 
 ``sccc_dec_metal`` is the return-link burst decoder in the form that the chip
-takes in release 1.4. It is the last of three levels built on one layout, as
+takes in release 1.5. It is the last of three levels built on one layout, as
 follows.
 
 - ``sccc_dec`` is the frozen design. Its base layers carry 1,140 spare cells
   (specification, section 12.4), and its routed layout gets a hold repair
   (specification, section 12.1).
-- ``sccc_dec_vt`` is its Vt recovery ECO, which swapped 6,743 LVT cells to RVT
-  cells of the same footprint on the routed database (run 60).
+- ``sccc_dec_vt`` is its Vt recovery ECO, which swapped 6,312 LVT cells to RVT
+  cells of the same footprint on the routed database (run 74).
 - ``sccc_dec_metal`` is a metal-only ECO on the routed database of
   ``sccc_dec_vt``. It leaves out the SRAM accesses whose data the decoding
   never uses (specification, section 7.4), and nothing changes at the ports
@@ -31,13 +31,14 @@ supply (``VDD``, ``VSS``) whose pins are the straps of its mesh on M8 and M9.
 Signals use M1 to M7, and the seven SRAMs lie inside the block.
 
 All three levels are signed off. The figures in these notes come from one
-``make signoff`` from a clean checkout of commit ``8ec8b70`` (run records
-"Release 1.4" and "Clock trunk of release 1.4"), which signed off each level
-in a run of its own. Each figure is marked with its run.
+``make signoff`` from a clean checkout of commit ``78beaa4``, whose metal
+level was made after commit ``4f08ef9`` on the same build (run records
+"Release 1.5" and "Clock closure of release 1.5"), and which signed off each
+level in a run of its own. Each figure is marked with its run.
 
-- Run 59 is the sign-off of the frozen design.
-- Run 60 is the sign-off of the Vt recovery ECO on run 59's layout.
-- Run 61 is the sign-off of the metal-only ECO on run 60's layout.
+- Run 73 is the sign-off of the frozen design.
+- Run 74 is the sign-off of the Vt recovery ECO on run 73's layout.
+- Run 75 is the sign-off of the metal-only ECO on run 74's layout.
 
 Most of them stand in the tables of sections 3.1, 4.2, 5.1, 8 and 9, which
 are replaced from each new sign-off run. Figures that rest on the SRAMs'
@@ -48,7 +49,7 @@ typical-only models are estimates.
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 database of the metal-only ECO (level ``sccc_dec_metal``) and its sign-off
-parasitics (run 61), and ``make handoff-readback`` reads each of them back.
+parasitics (run 75), and ``make handoff-readback`` reads each of them back.
 The following table lists them.
 
 ==================================================  ======================================================
@@ -95,7 +96,7 @@ the corners comes from the cells alone.
 
 Each signal pin lies on the edge that the specification gives its interface
 (section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
-M6. The following table gives their spans as placed in run 59's layout, which
+M6. The following table gives their spans as placed in run 73's layout, which
 neither ECO changed. Positions are pin centres along the edge, measured from
 the lower-left corner of the die.
 
@@ -154,7 +155,7 @@ edge beside the ring inputs.
 The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
 M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
 1.2 um apart. The following table gives their positions in um, as the power
-grid script sets them and run 59's layout holds them. The count is for each net.
+grid script sets them and run 73's layout holds them. The count is for each net.
 
 =====  ==========  ======  ===================  ===================  =====================
 Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
@@ -177,24 +178,24 @@ carry the supply down to the cell rails, and each SRAM has a macro grid
 The specification allows a static IR drop of 3% per rail for the block and the
 chip together, because their drops add. The block keeps its sign-off figure,
 and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
-worse rail, in run 61 at a power of 33.73 mW on the workload at TT, 1.54%
-(10.8 mV), with 1.40% on ``VSS``. Runs 59 and 60 gave 1.57% on ``VDD``. The
-worst point lies at the clock trunk's root buffer, the largest cell that
-switches at the full clock rate. These
-figures rest on the SRAMs' typical views and the SRAM powers of the
+worse rail, in run 75 at a power of 33.70 mW on the workload at TT, 1.84%
+(12.9 mV), with 1.41% on ``VSS``. Runs 73 and 74 gave 1.86% on ``VDD``,
+against 1.57% in release 1.4. The worst point lies at the clock trunk's root
+buffer, the largest cell that switches at the full clock rate. These figures
+rest on the SRAMs' typical views and the SRAM powers of the
 requirements, so they are estimates. The following table shares the limit.
 
 =========================  =====  ==============
 Share                      Drop   At 0.7 V (TT)
 =========================  =====  ==============
-Block, run 61 (estimate)   1.54%  10.8 mV
-Chip grid                  1.46%  10.2 mV
+Block, run 75 (estimate)   1.84%  12.9 mV
+Chip grid                  1.16%  8.1 mV
 Limit per rail             3.00%  21.0 mV
 =========================  =====  ==============
 
-Sixteen instances draw about 540 mW on the same workload (run 61, estimate),
-against 549 mW in release 1.3, 551 mW in release 1.2, 557 mW in release 1.1
-and 737 mW in release 1.0.
+Sixteen instances draw about 539 mW on the same workload (run 75, estimate),
+against 540 mW in release 1.4, 549 mW in release 1.3, 551 mW in release
+1.2, 557 mW in release 1.1 and 737 mW in release 1.0.
 
 5. Clocks and port budgets
 ==========================
@@ -212,41 +213,39 @@ insertion delay from the clock pin to the register clock pins, with a BUFx4
 come from the clock report of the metal level's layout (``make
 metal-reports``, with the report's own extraction). The mean arrival that
 sign-off measured and the largest offset of a port register from it come
-from run 61. The shift mode gives the same figures. The Vt recovery ECO
+from run 75. The shift mode gives the same figures. The Vt recovery ECO
 leaves every cell on a clock net alone, and the metal-only ECO rewired no
 clock net.
 
 ============  ======  ==============  =========  =========  =================  ===================
-Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 61 mean (ps)   Port registers (ps)
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 75 mean (ps)   Port registers (ps)
 ============  ======  ==============  =========  =========  =================  ===================
-``clk``       SS      270.7 to 302.9  288.4      32.2       284.0              8.0
-``clk``       TT      198.2 to 226.7  213.9      28.5       210.0              5.8
-``clk``       FF      158.5 to 185.1  172.8      26.6       168.9              5.6
-``ring_clk``  SS      107.4 to 119.1  116.1      11.7       114.0              6.3
-``ring_clk``  TT      79.5 to 88.4    86.1       8.9        84.2               5.7
-``ring_clk``  FF      64.0 to 72.8    69.9       8.8        68.0               5.6
+``clk``       SS      274.0 to 299.3  284.7      25.3       280.8              9.6
+``clk``       TT      200.5 to 220.2  210.6      19.7       207.0              10.0
+``clk``       FF      158.6 to 178.0  169.9      19.4       166.3              9.9
+``ring_clk``  SS      99.1 to 108.2   105.8      9.1        104.0              2.2
+``ring_clk``  TT      73.9 to 80.6    77.8       6.7        76.1               2.6
+``ring_clk``  FF      60.3 to 66.2    62.5       5.8        61.0               3.4
 ============  ======  ==============  =========  =========  =================  ===================
 
-Sign-off reads the skew of ``clk`` as 26.4 ps. The clock report's 32.2 ps at
-SS, over the 30 ps bound, lies inside the tree below the column's buffer
-and is listed open (run record "Clock trunk of release 1.4").
+Sign-off reads the skew of ``clk`` as 26.8 ps at SS (run 75). Both figures
+are held to the specification's 30 ps bound, which covers every ``clk``
+register (specification, section 12.1).
 
-Release 1.4 brings sign-off's mean ``clk`` arrival back from release 1.3's
-299.1 ps to 284.0 ps at SS (release 1.2: 282.9 ps), from 221.4 to 210.0 ps
-at TT (209.4) and from 178.7 to 168.9 ps at FF (168.7). A chip tree balanced
-to release 1.3 would clock the block's registers 15 ps early at SS, which
-takes that much from the hold of the symbol inputs and from the output
-budgets seen from the chip. ``ring_clk``'s tree is also built for balance
-alone now, and its mean arrival rose from 105.3 to 114.0 ps at SS, from 77.5
-to 84.2 ps at TT and from 62.3 to 68.0 ps at FF, within its 10 ns budgets.
-The chip must balance both clock pins to the figures of the table above.
-The upper levels of ``clk`` are fixed by the plan, so later releases that
-keep the plan are expected to stay within a few ps of these figures (the
-same plan on release 1.2's placement read 3.7 ps less at SS).
+Release 1.5 brings sign-off's mean ``clk`` arrival from release 1.4's
+284.0 ps to 280.8 ps at SS, from 210.0 to 207.0 ps at TT and from 168.9 to
+166.3 ps at FF, and ``ring_clk``'s from 114.0 to 104.0 ps at SS, from 84.2
+to 76.1 ps at TT and from 68.0 to 61.0 ps at FF, within its 10 ns budgets.
+A chip tree balanced to release 1.4 would clock the block's registers 3 ps
+early at SS, which takes that much from the hold of the symbol inputs. The chip must balance both clock pins to the figures of the table
+above. The upper levels of ``clk`` are fixed by the plan and its leaves are
+corrected to a window after routing, so later releases that keep the plan
+are expected to stay within a few ps of these figures.
 
-The seven SRAMs are clocked 97 to 103 ps ahead of the register mean at SS
-and 59 to 65 ps ahead at FF, inside the window of 44 to 72 ps at FF that
-their routed paths allow (specification, section 12.1). This happens inside
+The seven SRAMs are clocked 93 to 98 ps ahead of the register mean at SS
+and 56 to 61 ps ahead at FF, at least 11.4 ps (FF) and 16.5 ps (SS) inside
+the window that each SRAM's routed paths allow (specification, section
+12.1). This happens inside
 the block. The port budgets count from the registers, and no SRAM pin is a
 port.
 
@@ -272,12 +271,12 @@ Ports                       Clock         Input   Output  Load
 
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The constraints take as their reference the register whose
-clock arrives nearest that mean, and the port registers lie within 8 ps of it
+clock arrives nearest that mean, and the port registers lie within 10 ps of it
 (section 5.1). For the chip this has two consequences.
 
 - The clock pin of the block must be balanced as a sink whose registers lie
-  the mean insertion delay behind it, which for ``clk`` is 284.0 ps at SS,
-  210.0 ps at TT and 168.9 ps at FF as sign-off measures it (run 61).
+  the mean insertion delay behind it, which for ``clk`` is 280.8 ps at SS,
+  207.0 ps at TT and 166.3 ps at FF as sign-off measures it (run 75).
 - The launching registers of the demodulator and the capturing registers of
   the router must be clocked when the edge reaches the block's registers on
   average. Where the demodulator is clocked later than that, the input budget
@@ -338,7 +337,7 @@ next instance's input budget, 10 ns each of the 20 ns period.
 
 The block has six scan chains, stitched by placement, each taking a slice of
 the strip from west to east, and reordered leaf by leaf of the clock tree once
-the tree is built. The following table gives them as stitched in run 59's
+the tree is built. The following table gives them as stitched in run 73's
 layout, with the lengths that the scan shift check of its netlist (``make
 scan-check``) found when it passed on all six. Neither ECO changed a scan
 connection.
@@ -377,11 +376,11 @@ made from the netlist of the hand-off that the chip integrates.
 The base layers carry spare gates in 95 clusters spread over the strip, so
 that a later fix of the logic can be made in the metal layers alone
 (specification, section 12.4). The following table gives their kinds and
-counts in run 59's layout (``make spare-report``) and the spares that the
-metal-only ECO of release 1.4 uses.
+counts in run 73's layout (``make spare-report``) and the spares that the
+metal-only ECO of release 1.5 uses.
 
 ===========  ======  ====================
-Cell         Count   Used in release 1.4
+Cell         Count   Used in release 1.5
 ===========  ======  ====================
 NAND2x1      95
 NOR2x1       95
@@ -401,22 +400,22 @@ Every spare is an RVT cell, and all but AND2x2, OR2x2 and BUFx4 have x1
 drive, which keeps the input load of a spare near 1 fF. Every standard cell
 lies within 25 um of a spare of each kind, close enough for a single-stage x1
 spare and its detour to fit a path with 100 ps of setup slack at SS. In run
-59's layout the largest distance is 19.0 to 20.8 um. Every spare input
+73's layout the largest distance is 19.4 to 20.7 um. Every spare input
 is tied low to its cluster's TIELOx1, and the spares and their tie nets are
 dont_touch, so repair leaves them alone. The spares take no part in scan or
-the clock tree. Release 1.4 uses four AND2x2 spares (``spare_58_and2``,
+the clock tree. Release 1.5 uses four AND2x2 spares (``spare_58_and2``,
 ``spare_68_and2``, ``spare_79_and2`` and ``spare_89_and2``) for the change of
 section 9.2.
 
 A metal-only fix of the block changes none of its base layers, as sign-off's
-frozen check confirmed for the change of run 61. The chip's own base layers
+frozen check confirmed for the change of run 75. The chip's own base layers
 therefore need no change when it takes such a fix, and only the metal layers
 are made again.
 
 9.2 Memory schedule of ``sccc_dec_metal``
 -----------------------------------------
 
-The metal-only ECO of release 1.4 leaves out the reads of the outer-to-inner
+The metal-only ECO of release 1.5 leaves out the reads of the outer-to-inner
 banks and the phase memory in the first iteration, and their writes in the
 last, whose data the decoding never uses (specification, section 7.4). The
 following table gives the reads per burst at four windows of each SRAM that
@@ -424,7 +423,7 @@ changed, as the power report of each level counts them on the workload
 (``make metal-report``). Each SRAM takes as many writes as reads.
 
 ==================  ==================  ==================
-SRAM                Reads, run 60       Reads, run 61
+SRAM                Reads, run 74       Reads, run 75
 ==================  ==================  ==================
 ``u_o2i_even``      2,048               1,792
 ``u_o2i_odd``       2,048               1,792
@@ -434,7 +433,7 @@ SRAM                Reads, run 60       Reads, run 61
 The channel buffers and the inner-to-outer banks keep their accesses. Each
 SRAM clock gate follows the masked requests, so a removed access also
 removes its clock edge, which saves 0.41 mW of SRAM power at TT on the
-workload (run 61 against run 60, an estimate on typical-only views). The
+workload (run 75 against run 74, an estimate on typical-only views). The
 change has no effect at the ports. Every port, transfer, cycle and decided
 bit stays as in the frozen design (interface specification, section 6).
 
@@ -455,9 +454,9 @@ The following points were not checked at block level, or rest on estimates.
   SRAM is clocked only in the cycles of its accesses, through a clock gate in
   its wrapper, and the power that the gates save rests on the same views.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
-  in runs 48 to 50. It also left 33,443 markers unjudged, in 14 rules that
-  stock blocks break too (run 61). The chip's DRC must cover the whole block.
-- Hold margin. The block keeps +15.8 ps of hold at FF (run 61) for the chip's
+  in runs 73 to 75. It also left 33,578 markers unjudged, in 13 rules that
+  stock blocks break too (run 75). The chip's DRC must cover the whole block.
+- Hold margin. The block keeps +11.7 ps of hold at FF (run 75) for the chip's
   flat timing, which has read hold a few ps worse than a block alone.
 - SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
   pins. LVS traced the metal and vias to the cells' pins and extracted no

@@ -711,28 +711,31 @@ clock network of 3.87 mW and 29.7 ps of skew at sign-off, and without it
 of +13.9 and +15.8 ps at the frozen level (runs 54 and 55).
 
 The following table gives the trunk's arrivals at SS from the tree step
-(placement estimate, ``make clock-trunk-report``) and the registers'
-insertion delay after routing, from the trial on the placement with spares
-(run 55, the run record "Clock trunk of release 1.4").
+(estimate of the extraction rules, ``make clock-trunk-report``) and the
+registers' insertion delay after routing and leaf correction, from the
+release build (run 73, the run record "Release 1.5").
 
 =======================  ==================  ===============
 Point                    Arrival at SS (ps)  Cells
 =======================  ==================  ===============
-Root output              66                  BUFx24
-Column buffer output     105                 BUFx16f
-Side buffer output       128 to 130          BUFx24
-Engine gate input        136 to 139          ICGx1 (LVT)
-Engine gate output       167 to 169
-Register, tree step      290 to 314 (303)
-Register, routed         271 to 303 (288)    clock report
-Register, sign-off       284 (mean)
+Root output              63                  BUFx24
+Column buffer output     103                 BUFx16f
+Side buffer output       118 to 119          BUFx24
+Engine gate input        124 to 126          ICGx1 (LVT)
+Engine gate output       154 to 160
+Register, tree step      260 to 296 (283)
+Register, routed         274 to 299 (285)    clock report
+Register, sign-off       281 (mean)
 =======================  ==================  ===============
 
-The same plan built on the placement without spares (release 1.2's) gives
-the same cells and drives on every fixed level, at places at most 0.4 um
-apart, and mean register insertion delays 5.2 ps apart at the tree step
-(297.9 and 303.1 ps) and 3.7 ps apart once routed (284.7 and 288.4 ps, clock
-report at SS, runs 58 and 55).
+The spread at the tree step (36 ps) is that of the builder's trees after the
+SRAM gates are hung on them and hold repair has placed its buffers; the
+leaf correction after routing takes it to 25 ps. Release 1.5's scripts
+run on the placement without spares (release 1.2's) give the same cells and
+drives on every fixed level. Their targets lie at most 0.2 um apart (root
+at (172.9, 48.2) um on both, column buffer at (170.4, 62.6) and (170.6,
+62.7) um), and their legal places at most 0.8 um apart (run 73 and the tree
+step on release 1.2's placement).
 
 The tree uses the LVT buffers BUFx4f, BUFx6f, BUFx12f, BUFx16f and BUFx24,
 which are about a fifth faster at SS than the RVT buffers that the builder
@@ -903,16 +906,17 @@ Skew figures
 The skew bound of 30 ps over every ``clk`` register is this
 specification's own. Sign-off reports a skew figure without a limit and
 bounds only the registers on port paths (within 5% of the period of their
-mean); the clock report enforces the 30 ps bound and fails above it. Two
-figures of skew are therefore recorded for each layout. Sign-off's clock
-skew is the spread of the clock latency over every
-``clk`` register clock pin of the block, without macro pins, on sign-off's
-own extraction at each corner. The clock report's figure is the spread
-over the same 20,850 register clock pins, each taken midway between its
-early and late arrival, on the flow's extraction of the same layout at SS,
-TT and FF in both modes. The two extractions differ, so the clock report
-has read up to 6 ps more (32.2 against 26.4 ps at SS on release 1.4), most
-of it on leaves with long M2 and M3 wires. Macro clock pins are held to the
+mean), while the clock report enforces the 30 ps bound and fails above it.
+Two figures of skew are therefore recorded for each layout. Sign-off's clock
+skew is the spread of the clock latency over every ``clk`` register clock
+pin of the block, without macro pins, on sign-off's own extraction at each
+corner. The clock report's figure is the spread over the same 20,850
+register clock pins, each taken midway between its early and late arrival,
+on the flow's extraction of the same layout at SS, TT and FF in both modes.
+The two extractions differ by a few ps on leaves with long M2 and M3 wires.
+On release 1.4 the clock report read 32.2 ps at SS against sign-off's
+26.4 ps, and on release 1.5, whose leaves are corrected on the flow's
+extraction, 25.3 against 26.8 ps (run 73). Macro clock pins are held to the
 SRAM window below instead, and ``ring_clk`` registers to the same 30 ps
 bound.
 

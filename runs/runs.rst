@@ -74,6 +74,20 @@ Run    Date        Commit    Stage           WNS (ps)   TNS     Hold      Overfl
 62     2026-12-27  8ec8b70   release         +84.1      0       +15.8     0          0      12,664
 63     2026-12-27  8ec8b70   ECO release     +20.5      0       +15.8     0          0      12,664
 64     2026-12-27  8ec8b70   metal release   +20.5      0       +15.8     0          0      12,664
+65     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+66     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+67     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+68     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+69     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+70     2026-12-27  246bd6a+  clock trial     n/a        n/a     n/a       0          n/a    n/a
+71     2026-12-27  246bd6a+  clock trial     +80.5      0       n/a       0          0      n/a
+72     2026-12-27  7d34adf   clock trial     +91.3      0       +11.7     0          0      n/a
+73     2026-12-27  78beaa4   sign-off        +91.3      0       +11.7     0          0      12,617
+74     2026-12-27  78beaa4   ECO sign-off    +20.4      0       +11.7     0          0      12,617
+75     2026-12-27  4f08ef9   metal sign-off  +20.4      0       +11.7     0          0      12,617
+76     2026-12-27  4f08ef9   release         +91.3      0       +11.7     0          0      12,617
+77     2026-12-27  4f08ef9   ECO release     @R77@
+78     2026-12-27  4f08ef9   metal release   @R78@
 =====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -166,3 +180,18 @@ checkout of commit ``8ec8b70``, release 1.4: the frozen level, the Vt
 recovery ECO and the metal-only ECO, each of which passed every check, and
 the project's own checks, which passed (run record "Release 1.4"). Runs 62
 to 64 are the release runs of the three levels on that build.
+Runs 65 to 72 are the routed trials of release 1.5's clock tree (run record
+"Clock closure of release 1.5"), each from the netlist to the final layout of
+the frozen level, read by the clock report. Runs 65 to 68 tried the wire
+estimate of the extraction rules with three SRAM branches and the first leaf
+correction, run 69 a wider rule on the trunk's nets, runs 70 and 71 the slew
+sizing, the estimate at global routing and the correction's second pass, and
+run 72 the scripts of commit ``7d34adf``, also read by sign-off's power and
+timing groups (flow figures for run 71, sign-off's for run 72).
+Runs 73 and 74 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``78beaa4``, release 1.5: the frozen level and the Vt
+recovery ECO, each of which passed every check, and the project's own
+checks, which passed. The run stopped at the metal-only ECO's script, and
+run 75 is the rest of it on the same build after commit ``4f08ef9`` (run
+record "Release 1.5"). Runs 76 to 78 are the release runs of the three
+levels on that build.
