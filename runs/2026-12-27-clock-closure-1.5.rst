@@ -82,8 +82,10 @@ scripts landed (design review, section 9, findings 51 to 56).
 ---------
 
 Each trial ran the flow from the netlist to the final layout of the frozen
-level and was read by the clock report (run 72 also by sign-off's power and
-timing groups). The following table gives them in order. Skew is the clock
+level in about five minutes and was read by the clock report. Sign-off's
+power and timing groups, which take about 20 minutes, read run 72 in full
+and run 70 in its timing groups; runs 65 to 69 and 71 were judged by the
+clock report alone, and figures that were not read stand as n/a. The following table gives them in order. Skew is the clock
 report's at SS, TT and FF; hold buffers are all of the layout's, of which
 SRAM pin those at an SRAM's pins.
 

@@ -5,11 +5,12 @@ Release 1.5 builds the ``clk`` tree below the trunk's fixed levels on
 estimates that follow extraction, corrects its leaves from routed arrivals
 and holds every clock-path pin to 60 ps (specification, section 12.1). The
 RTL, the testbench, the trunk, the SRAM branch, the spare cells and the
-metal-only change are those of release 1.4. Runs 73, 74 and 75 are one
+metal-only change are those of release 1.4. Runs 73 and 74 are one
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-``78beaa4``: the frozen level, the Vt recovery ECO and the metal-only ECO,
-each with its sign-off, and the project's own checks. Runs 76 to 78 are
-``signoff run --release`` of each level on that build. The run record
+``78beaa4``: the frozen level and the Vt recovery ECO, each with its
+sign-off, and the project's own checks. Run 75, the metal-only ECO and its
+sign-off and checks, is the rest of that run on the same build (below).
+Runs 76 to 78 are ``signoff run --release`` of each level on that build. The run record
 "Clock closure of release 1.5" gives the cause, the plan and the trials.
 
 A first record run from commit ``7d34adf`` signed off the frozen level
@@ -48,8 +49,9 @@ run 73.
 
 The fixed levels have the cells and drives of release 1.4, at places within
 1.1 um of its. Below them the builder made a tree of 2,200 ``clk`` nets and
-58.4 mm of wire (release 1.4: 2,446 nets and 59.9 mm), fewer leaves because
-they aim at 46.2 ps from the new limit, not 37.5 ps. The following table
+58.4 mm of wire (release 1.4: 2,446 nets and 59.9 mm), fewer at the deepest
+levels, with leaves that aim at 46.2 ps from the new limit instead of
+37.5 ps. The following table
 gives the ``clk`` nets by level from the clock pin (``make
 clock-tree-image``).
 
@@ -164,7 +166,48 @@ Metal level: accesses, cells, power           section 7.4, none,      exactly so
 5. Release runs and hand-off
 ----------------------------
 
-@RELEASE@
+The release bars passed at all three levels, and nothing was open. The
+verdicts and some lines of the reports follow.
+
+::
+
+    run 76, level sccc_dec (1,527 s)
+    PASS  slack        36 of 36 items passed, 491 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sccc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    run 77, level sccc_dec_vt (1,928 s)
+    PASS  frozen       22 of 22 items passed, 866 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sccc_dec_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    run 78, level sccc_dec_metal (1,581 s)
+    PASS  frozen       4 of 4 items passed, 475 s
+    PASS  equiv        6 of 6 items passed, 1087 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sccc_dec_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 77 ran beside the landing checks, which took it longer.
+
+``make handoff`` and ``make handoff-readback`` ran on the metal level of the
+same build. The read-back found all 233 signal pins on the pin plan, 432
+port figures within 5 ps of the block's at SS and FF, the supply pins and
+the GDS as expected, and every functional slack within 2 ps of sign-off's.
+The LEF's pin sections equal release 1.4's, which equal release 1.2's, line
+for line. It missed one setup figure, on the lockup-latch path, as in
+releases 1.2 to 1.4; the two functional misses of release 1.4 on the
+``m_axis_tvalid`` path are gone.
+
+::
+
+    shift SS setup  4457.19 ps, sign-off  4460.00 ps, difference -2.81 ps
+
+CI (``bash .ci/run``, fresh clone, empty HOME) gave "11 passed, 0 failed" at
+``d18751c`` in 16 minutes, beside the release runs. An earlier CI run at
+``7d34adf`` beside the record run stopped in sign-off's mutant check with an
+error of the command itself (a proof file missing as it was removed); its
+repeat at the same commit passed with "11 passed, 0 failed". Later commits
+change documents only.
 
 6. Release 1.4 against release 1.5
 ----------------------------------

@@ -86,8 +86,8 @@ Run    Date        Commit    Stage           WNS (ps)   TNS     Hold      Overfl
 74     2026-12-27  78beaa4   ECO sign-off    +20.4      0       +11.7     0          0      12,617
 75     2026-12-27  4f08ef9   metal sign-off  +20.4      0       +11.7     0          0      12,617
 76     2026-12-27  4f08ef9   release         +91.3      0       +11.7     0          0      12,617
-77     2026-12-27  4f08ef9   ECO release     @R77@
-78     2026-12-27  4f08ef9   metal release   @R78@
+77     2026-12-27  4f08ef9   ECO release     +20.4      0       +11.7     0          0      12,617
+78     2026-12-27  4f08ef9   metal release   +20.4      0       +11.7     0          0      12,617
 =====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
