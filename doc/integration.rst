@@ -13,7 +13,7 @@ follows.
   (specification, section 12.4), and its routed layout gets a hold repair
   (specification, section 12.1).
 - ``sccc_dec_vt`` is its Vt recovery ECO, which swapped 6,312 LVT cells to RVT
-  cells of the same footprint on the routed database (run 74).
+  cells of the same footprint on the routed database (run 80).
 - ``sccc_dec_metal`` is a metal-only ECO on the routed database of
   ``sccc_dec_vt``. It leaves out the SRAM accesses whose data the decoding
   never uses (specification, section 7.4), and nothing changes at the ports
@@ -30,15 +30,15 @@ asynchronous clocks, ``clk`` at 800 MHz and ``ring_clk`` at 50 MHz, and has one
 supply (``VDD``, ``VSS``) whose pins are the straps of its mesh on M8 and M9.
 Signals use M1 to M7, and the seven SRAMs lie inside the block.
 
-All three levels are signed off. The figures in these notes come from one
-``make signoff`` from a clean checkout of commit ``78beaa4``, whose metal
-level was made after commit ``4f08ef9`` on the same build (run records
-"Release 1.5" and "Clock closure of release 1.5"), and which signed off each
-level in a run of its own. Each figure is marked with its run.
+All three levels are signed off. The figures in these notes and the views
+of section 2 come from one ``make signoff`` from a clean checkout of commit
+``5adf56f`` (run records "Release 1.5 from one commit", "Release 1.5" and
+"Clock closure of release 1.5"), which signed off each level in a run of its
+own. Each figure is marked with its run.
 
-- Run 73 is the sign-off of the frozen design.
-- Run 74 is the sign-off of the Vt recovery ECO on run 73's layout.
-- Run 75 is the sign-off of the metal-only ECO on run 74's layout.
+- Run 79 is the sign-off of the frozen design.
+- Run 80 is the sign-off of the Vt recovery ECO on run 79's layout.
+- Run 81 is the sign-off of the metal-only ECO on run 80's layout.
 
 Most of them stand in the tables of sections 3.1, 4.2, 5.1, 8 and 9, which
 are replaced from each new sign-off run. Figures that rest on the SRAMs'
@@ -49,7 +49,7 @@ typical-only models are estimates.
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
 database of the metal-only ECO (level ``sccc_dec_metal``) and its sign-off
-parasitics (run 75), and ``make handoff-readback`` reads each of them back.
+parasitics (run 81), and ``make handoff-readback`` reads each of them back.
 The following table lists them.
 
 ==================================================  ======================================================
@@ -96,7 +96,7 @@ the corners comes from the cells alone.
 
 Each signal pin lies on the edge that the specification gives its interface
 (section 11.3): north and south pins on M5 and M7, west and east pins on M4 and
-M6. The following table gives their spans as placed in run 73's layout, which
+M6. The following table gives their spans as placed in run 79's layout, which
 neither ECO changed. Positions are pin centres along the edge, measured from
 the lower-left corner of the die.
 
@@ -155,7 +155,7 @@ edge beside the ring inputs.
 The supply pins are the straps of the block's top mesh, 1.6 um wide on M8 and
 M9 at a pitch of 10.8 um, with the ``VDD`` and ``VSS`` straps of each pair
 1.2 um apart. The following table gives their positions in um, as the power
-grid script sets them and run 73's layout holds them. The count is for each net.
+grid script sets them and run 79's layout holds them. The count is for each net.
 
 =====  ==========  ======  ===================  ===================  =====================
 Layer  Direction   Straps  ``VDD`` centres      ``VSS`` centres      Extent
@@ -178,8 +178,8 @@ carry the supply down to the cell rails, and each SRAM has a macro grid
 The specification allows a static IR drop of 3% per rail for the block and the
 chip together, because their drops add. The block keeps its sign-off figure,
 and the chip grid has the rest. The block's figure is the drop on ``VDD``, the
-worse rail, in run 75 at a power of 33.70 mW on the workload at TT, 1.84%
-(12.9 mV), with 1.41% on ``VSS``. Runs 73 and 74 gave 1.86% on ``VDD``,
+worse rail, in run 81 at a power of 33.70 mW on the workload at TT, 1.84%
+(12.9 mV), with 1.41% on ``VSS``. Runs 79 and 80 gave 1.86% on ``VDD``,
 against 1.57% in release 1.4. The worst point lies at the clock trunk's root
 buffer, the largest cell that switches at the full clock rate. These figures
 rest on the SRAMs' typical views and the SRAM powers of the
@@ -188,12 +188,12 @@ requirements, so they are estimates. The following table shares the limit.
 =========================  =====  ==============
 Share                      Drop   At 0.7 V (TT)
 =========================  =====  ==============
-Block, run 75 (estimate)   1.84%  12.9 mV
+Block, run 81 (estimate)   1.84%  12.9 mV
 Chip grid                  1.16%  8.1 mV
 Limit per rail             3.00%  21.0 mV
 =========================  =====  ==============
 
-Sixteen instances draw about 539 mW on the same workload (run 75, estimate),
+Sixteen instances draw about 539 mW on the same workload (run 81, estimate),
 against 540 mW in release 1.4, 549 mW in release 1.3, 551 mW in release
 1.2, 557 mW in release 1.1 and 737 mW in release 1.0.
 
@@ -213,12 +213,12 @@ insertion delay from the clock pin to the register clock pins, with a BUFx4
 come from the clock report of the metal level's layout (``make
 metal-reports``, with the report's own extraction). The mean arrival that
 sign-off measured and the largest offset of a port register from it come
-from run 75. The shift mode gives the same figures. The Vt recovery ECO
+from run 81. The shift mode gives the same figures. The Vt recovery ECO
 leaves every cell on a clock net alone, and the metal-only ECO rewired no
 clock net.
 
 ============  ======  ==============  =========  =========  =================  ===================
-Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 75 mean (ps)   Port registers (ps)
+Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 81 mean (ps)   Port registers (ps)
 ============  ======  ==============  =========  =========  =================  ===================
 ``clk``       SS      274.0 to 299.3  284.7      25.3       280.8              9.6
 ``clk``       TT      200.5 to 220.2  210.6      19.7       207.0              10.0
@@ -228,7 +228,7 @@ Clock         Corner  Insertion (ps)  Mean (ps)  Skew (ps)  Run 75 mean (ps)   P
 ``ring_clk``  FF      60.3 to 66.2    62.5       5.8        61.0               3.4
 ============  ======  ==============  =========  =========  =================  ===================
 
-Sign-off reads the skew of ``clk`` as 26.8 ps at SS (run 75). Both figures
+Sign-off reads the skew of ``clk`` as 26.8 ps at SS (run 81). Both figures
 are held to the specification's 30 ps bound, which covers every ``clk``
 register (specification, section 12.1).
 
@@ -276,7 +276,7 @@ clock arrives nearest that mean, and the port registers lie within 10 ps of it
 
 - The clock pin of the block must be balanced as a sink whose registers lie
   the mean insertion delay behind it, which for ``clk`` is 280.8 ps at SS,
-  207.0 ps at TT and 166.3 ps at FF as sign-off measures it (run 75).
+  207.0 ps at TT and 166.3 ps at FF as sign-off measures it (run 81).
 - The launching registers of the demodulator and the capturing registers of
   the router must be clocked when the edge reaches the block's registers on
   average. Where the demodulator is clocked later than that, the input budget
@@ -337,7 +337,7 @@ next instance's input budget, 10 ns each of the 20 ns period.
 
 The block has six scan chains, stitched by placement, each taking a slice of
 the strip from west to east, and reordered leaf by leaf of the clock tree once
-the tree is built. The following table gives them as stitched in run 73's
+the tree is built. The following table gives them as stitched in run 79's
 layout, with the lengths that the scan shift check of its netlist (``make
 scan-check``) found when it passed on all six. Neither ECO changed a scan
 connection.
@@ -376,7 +376,7 @@ made from the netlist of the hand-off that the chip integrates.
 The base layers carry spare gates in 95 clusters spread over the strip, so
 that a later fix of the logic can be made in the metal layers alone
 (specification, section 12.4). The following table gives their kinds and
-counts in run 73's layout (``make spare-report``) and the spares that the
+counts in run 79's layout (``make spare-report``) and the spares that the
 metal-only ECO of release 1.5 uses.
 
 ===========  ======  ====================
@@ -408,7 +408,7 @@ the clock tree. Release 1.5 uses four AND2x2 spares (``spare_58_and2``,
 section 9.2.
 
 A metal-only fix of the block changes none of its base layers, as sign-off's
-frozen check confirmed for the change of run 75. The chip's own base layers
+frozen check confirmed for the change of run 81. The chip's own base layers
 therefore need no change when it takes such a fix, and only the metal layers
 are made again.
 
@@ -423,7 +423,7 @@ changed, as the power report of each level counts them on the workload
 (``make metal-report``). Each SRAM takes as many writes as reads.
 
 ==================  ==================  ==================
-SRAM                Reads, run 74       Reads, run 75
+SRAM                Reads, run 80       Reads, run 81
 ==================  ==================  ==================
 ``u_o2i_even``      2,048               1,792
 ``u_o2i_odd``       2,048               1,792
@@ -433,7 +433,7 @@ SRAM                Reads, run 74       Reads, run 75
 The channel buffers and the inner-to-outer banks keep their accesses. Each
 SRAM clock gate follows the masked requests, so a removed access also
 removes its clock edge, which saves 0.41 mW of SRAM power at TT on the
-workload (run 75 against run 74, an estimate on typical-only views). The
+workload (run 81 against run 80, an estimate on typical-only views). The
 change has no effect at the ports. Every port, transfer, cycle and decided
 bit stays as in the frozen design (interface specification, section 6).
 
@@ -454,9 +454,9 @@ The following points were not checked at block level, or rest on estimates.
   SRAM is clocked only in the cycles of its accesses, through a clock gate in
   its wrapper, and the power that the gates save rests on the same views.
 - DRC coverage. Sign-off ran the deck on 68 of the die's 340 windows of 10 um
-  in runs 73 to 75. It also left 33,578 markers unjudged, in 13 rules that
-  stock blocks break too (run 75). The chip's DRC must cover the whole block.
-- Hold margin. The block keeps +11.7 ps of hold at FF (run 75) for the chip's
+  in runs 79 to 81. It also left 33,578 markers unjudged, in 13 rules that
+  stock blocks break too (run 81). The chip's DRC must cover the whole block.
+- Hold margin. The block keeps +11.7 ps of hold at FF (run 81) for the chip's
   flat timing, which has read hold a few ps worse than a block alone.
 - SRAMs in DRC and LVS. The SRAMs are black boxes, checked only as their LEF
   pins. LVS traced the metal and vias to the cells' pins and extracted no

@@ -22,9 +22,12 @@ then stopped where the metal-only ECO's script sources the global-route
 hook, which found no rules file outside the flow either. Commit ``4f08ef9``
 mended the estimate hook (tool notes, section 9), and the rest of the run
 (``make metal metal-signoff metal-checks``) was made on the same build
-with that commit; it changes no input of the frozen or Vt level. A whole
-run from a clean checkout of ``4f08ef9`` was not repeated, because it and
-the release runs did not both fit the session.
+with that commit. The hook is an input of the tree and routing stages, so
+that commit changes the content of an input of the frozen level, though
+not its behaviour inside the flow, which sets the rules file itself. A
+whole run from a clean checkout of ``4f08ef9`` was not repeated here,
+because it and the release runs did not both fit the session; the run
+record "Release 1.5 from one commit" gives that run.
 
 1. Clock tree
 -------------

@@ -88,6 +88,12 @@ Run    Date        Commit    Stage           WNS (ps)   TNS     Hold      Overfl
 76     2026-12-27  4f08ef9   release         +91.3      0       +11.7     0          0      12,617
 77     2026-12-27  4f08ef9   ECO release     +20.4      0       +11.7     0          0      12,617
 78     2026-12-27  4f08ef9   metal release   +20.4      0       +11.7     0          0      12,617
+79     2026-12-27  5adf56f   sign-off        +91.3      0       +11.7     0          0      12,617
+80     2026-12-27  5adf56f   ECO sign-off    +20.4      0       +11.7     0          0      12,617
+81     2026-12-27  5adf56f   metal sign-off  +20.4      0       +11.7     0          0      12,617
+82     2026-12-27  5adf56f   release         +91.3      0       +11.7     0          0      12,617
+83     2026-12-27  5adf56f   ECO release     +20.4      0       +11.7     0          0      12,617
+84     2026-12-27  5adf56f   metal release   +20.4      0       +11.7     0          0      12,617
 =====  ==========  ========  ==============  =========  ======  ========  =========  =====  ==========
 
 Runs 1 and 2 used the stock clock tree step and its repair. Runs 3 to 6
@@ -195,3 +201,10 @@ checks, which passed. The run stopped at the metal-only ECO's script, and
 run 75 is the rest of it on the same build after commit ``4f08ef9`` (run
 record "Release 1.5"). Runs 76 to 78 are the release runs of the three
 levels on that build.
+Runs 79 to 81 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``5adf56f``, which built and signed off all three levels
+of release 1.5 and passed the project's own checks, and runs 82 to 84 are
+the release runs of that build (run record "Release 1.5 from one commit").
+Every figure and database equals that of runs 73 to 78. A first release
+run of the Vt level beside run 82 was stopped by the machine's memory limit
+and reached no verdict.
