@@ -128,6 +128,9 @@ itself. Release 1.5's figures in the README, the integration notes and the
 run records "Release 1.5" and "Clock closure of release 1.5" stand for
 this build as they are.
 
+The landing checks (``bash .ci/run``, fresh clone, empty HOME) gave "11
+passed, 0 failed" at ``60f82df``, the commit of these records, in 604 s.
+
 3. Failed or unchecked
 ----------------------
 
