@@ -78,9 +78,9 @@ level's figures to ``runs/signoff.csv`` and passed all 18 items.
 2. Comparison with runs 73 to 78
 --------------------------------
 
-Every figure of runs 79 to 84 equals the figure of runs 73 to 78. The
-databases are the same, so no figure could differ. The following table
-gives what was compared and how.
+Every figure of runs 79 to 84 equals the figure of runs 73 to 78, and
+every database and view of the build equals its first build's. The
+following table gives what was compared and how.
 
 ==========================================  =======================================  ===========================
 Compared                                    How                                      Result
@@ -124,9 +124,9 @@ The tree and routing stages ran on the content of ``tools/estimate.tcl`` as
 changed by ``4f08ef9``, and their databases equal those of ``78beaa4``'s
 build byte for byte. The change therefore alters that input's content and
 not the stages' behaviour inside the flow, which sets the rules file
-itself. Release 1.5's figures in the README, the integration notes and the
-run records "Release 1.5" and "Clock closure of release 1.5" stand for
-this build as they are.
+itself. Release 1.5's figures in the run records "Release 1.5" and "Clock
+closure of release 1.5" therefore stand for this build unchanged, and the
+README and the integration notes now name runs 79 to 81.
 
 The landing checks (``bash .ci/run``, fresh clone, empty HOME) gave "11
 passed, 0 failed" at ``60f82df``, the commit of these records, in 604 s.
@@ -137,9 +137,9 @@ passed, 0 failed" at ``60f82df``, the commit of these records, in 604 s.
 - The first release run of the Vt level was started beside the frozen
   level's and was killed by the kernel for lack of memory after 11
   minutes (exit status 137, the machine's 47 GB in use), once both runs
-  reached their timing and routing steps. It was run again alone as run 83, and the metal level's
-  after it.
+  reached their timing and routing steps. It was run again alone as run
+  83, and the metal level's after it.
 - The hand-off read-back misses shift at SS by 2.8 ps, as in release 1.5.
-- The comparison covers the files named above. Logs, the placer's and
-  router's reports and the layout pictures were not compared; the layout
-  picture is that of run 75, whose DEF equals run 81's.
+- The comparison covers the files named above. Other logs, the placer's
+  and router's reports and the layout pictures were not compared. The
+  README's layout picture is that of run 75, whose DEF equals run 81's.
