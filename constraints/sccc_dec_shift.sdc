@@ -76,10 +76,12 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The two shift clocks are not aligned at the tester. A chain changes domain
-# only through a lockup latch, which gives half a period of hold margin, and
-# the functional crossings pass synchronizers, so paths between the clocks
-# are bounded to one shift period and have no hold check.
+# The tester keeps the rising edges of clk and ring_clk within 4 ns of each
+# other in every shift cycle, because the lockup latch, where a chain changes
+# domain, holds the bit of the ring_clk part only while ring_clk is high. No
+# constraint here can check that window. The functional crossings pass
+# synchronizers, so paths between the clocks are bounded to one shift period
+# and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -356,16 +356,35 @@ inverted. Chain 0 holds the ring node at the west end and passes from
 ``ring_clk`` to ``clk`` through one lockup latch, which is not counted as a
 stage. A load takes 3,498 shift cycles, 35.0 us at 100 MHz.
 
-In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz and holds
-``scan_en`` at 1. The two clocks need no alignment, because the one crossing
-goes through the lockup latch. ``scan_en`` selects the scan input of the
-flip-flops, opens the clock gates of the engines and the SRAMs through their
-test enables and holds the core reset off. It must be 0 in functional
-operation. The SRAMs are clocked in every shift cycle with enables taken from
-shifting flip-flops, so their contents are not kept across a scan load. Capture cycles, with
-``scan_en`` at 0, are timed by the functional mode. The order of the flip-flops
-follows the placement and changes with each layout, and test patterns must be
-made from the netlist of the hand-off that the chip integrates.
+In shift the tester drives ``clk`` and ``ring_clk`` at 100 MHz, each high for
+half the period, and holds ``scan_en`` at 1. ``scan_en`` selects the scan
+input of the flip-flops, opens the clock gates of the engines and the SRAMs
+through their test enables and holds the core reset off. It must be 0 in
+functional operation. The SRAMs are clocked in every shift cycle with enables
+taken from shifting flip-flops, so their contents are not kept across a scan
+load.
+
+In every shift cycle the rising edges of ``clk`` and ``ring_clk`` must lie
+within 4 ns of each other, because the lockup latch holds the bit of the
+``ring_clk`` part only while ``ring_clk`` is high. The latch opens when
+``ring_clk`` falls. A ``clk`` edge after that lets the first ``clk`` flip-flop
+of chain 0 take the bit that the ``ring_clk`` part shifted in the same cycle,
+and one more than 5 ns ahead of the ``ring_clk`` edge takes the bit of the
+cycle before, so the chain loses or gains a stage. Inside the block ``clk``
+reaches its flip-flops up to 0.2 ns later than ``ring_clk`` reaches the latch
+at SS (section 5.1), and the latch's delay from its opening edge (at least 32
+ps) nearly cancels the flip-flop's hold time (at most 36 ps), so a ``clk``
+edge up to about 4.8 ns after the ``ring_clk`` edge still takes the right bit.
+The 4 ns limit leaves 0.8 ns for the tester's edge placement. No timing check
+covers this window, because the shift constraints bound the paths between the
+two clocks to one period and give them no hold check.
+
+Capture cycles, with ``scan_en`` at 0, are timed by the functional mode within
+each clock. A capture cycle pulses ``clk`` or ``ring_clk``, not both, because
+the paths between the two clocks are not timed for hold in any mode. The
+order of the flip-flops follows the placement and changes with each layout,
+and test patterns must be made from the netlist of the hand-off that the chip
+integrates.
 
 9. Spare cells and metal-only changes
 =====================================

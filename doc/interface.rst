@@ -79,8 +79,11 @@ last outer pass, the decoder waits.
 The ring links the decoders of the payload and the ring master. Each node
 registers the ring once, so a byte leaves ``ring_out_*`` one ``ring_clk``
 cycle after it enters ``ring_in_*``. A frame is three bytes on consecutive
-cycles with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low ends a
-frame, and a frame cut short is forwarded as it arrives and not acted on.
+cycles with ``ring_in_valid`` high. A frame can follow another in the next
+cycle: the fourth valid byte in a row starts a new frame. A cycle with
+``ring_in_valid`` low ends a frame. A frame cut short is forwarded under the
+byte rules below, byte 0 included, and is not acted on (0x00, 0x85 and an idle
+cycle leave as 0x80, 0x85).
 
 The following table gives the frame's bytes.
 
@@ -108,18 +111,18 @@ effect.
 The following table is the register map. Defaults are the values after a ring
 reset.
 
-=========  =============  ====  ========  ===============================================
+=========  =============  ====  ========  ==================================================================================
 Address    Name           Bits  Default   Function
-=========  =============  ====  ========  ===============================================
+=========  =============  ====  ========  ==================================================================================
 0x00-0x07  ``TABLEn``     3:0   table     shadow correction entry ``n``, read and write
 0x08       ``SCALE``      4:0   12        shadow extrinsic scale in sixteenths, read and write
 0x09       ``COMMIT``     --    --        write commits the shadow set, reads 0
 0x0A       ``STATUS``     3:0   note      status, write 1 to bit 2 to clear it
 0x10-0x17  ``CTABLEn``    3:0   table     committed correction entry ``n``, read only
 0x18       ``CSCALE``     4:0   12        committed extrinsic scale, read only
-0x20       ``BURSTS``     7:0   0         bursts decoded, modulo 256, read only
+0x20       ``BURSTS``     7:0   0         bursts decoded, counted when the last outer pass of each ends, modulo 256, read only
 0x21       ``MALFORMED``  7:0   0         bursts discarded for framing, modulo 256, read only
-=========  =============  ====  ========  ===============================================
+=========  =============  ====  ========  ==================================================================================
 
 The default table is 3, 2, 2, 1, 1, 1, 0, 0 for entries 0 to 7. ``STATUS``
 reads 0x1 (``PENDING``) right after a ring reset and 0x2 (``LOADED``) once the
@@ -176,10 +179,18 @@ two ``ring_clk`` cycles after it may return a mixed value.
 
 The specification (section 10.2) gives what each reset does and its minimum
 length: ``rst_n`` 8 ``clk`` cycles, ``ring_rst_n`` 3 ``ring_clk`` cycles. No port
-accepts a transfer while the logic behind it is in reset. The first ``clk``
-cycle in which ``s_axis_tready`` can be high is the fifth after ``rst_n``
-rises, and the node takes a ring beat in the first ``ring_clk`` cycle after
-``ring_rst_n`` rises.
+accepts a transfer while the logic behind it is in reset.
+
+``s_axis_tready`` is low at the first four rising edges of ``clk`` after
+``rst_n`` rises, and a beat can first transfer at the fifth. After ``rst_n``
+falls, the reset passes the synchronizer and a local reset register before it
+reaches ``s_axis_tready`` and ``m_axis_tvalid``. Either stream can therefore
+still transfer at the first four rising edges of ``clk``, and neither does
+from the fifth. A symbol beat taken then is lost with the reset, and a
+decision beat taken then is valid.
+
+The node takes a ring beat at the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is high.
 
 6. Metal-only ECO level
 =======================
