@@ -307,10 +307,11 @@ Reset           Domain        Minimum assertion        Synchronizer  Port timing
 ``rst_n`` can come from any reset source of the chip, in any phase.
 ``ring_rst_n`` must be launched on ``ring_clk`` by the ring master and reach
 every instance within the ring input budget, because the ring node has no
-synchronizer and takes a beat in the first ``ring_clk`` cycle after the
-release. Held low together for 3 ``ring_clk`` cycles (60 ns), the two resets
-meet both minimums. The first ``clk`` cycle in which ``s_axis_tready`` can be
-high after ``rst_n`` rises is given in the interface specification, section 5.
+synchronizer and takes a beat at the first rising edge of ``ring_clk`` at
+which ``ring_rst_n`` is high. Held low together for 3 ``ring_clk`` cycles (60 ns), the two resets
+meet both minimums. The rising edges of ``clk`` at which the streams can
+transfer after ``rst_n`` falls and after it rises are given in the interface
+specification, section 5.
 While ``scan_en`` is high, the core reset is held off.
 
 7. Register ring

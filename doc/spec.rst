@@ -514,8 +514,8 @@ synchronizer, two for the reset distribution and four of margin for the
 engines' input registers, which the reset clears.
 
 ``ring_rst_n`` is launched on ``ring_clk`` by the ring master and timed like
-the ring inputs, with no synchronizer, so the node takes a beat in the first
-``ring_clk`` cycle after its release. While it is low the node ignores
+the ring inputs, with no synchronizer, so the node takes a beat at the first
+rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. While it is low the node ignores
 ``ring_in_valid`` and holds ``ring_out_valid`` low. A ring reset alone returns
 the shadow and committed sets to the defaults and then offers the default set to
 the core, which takes it at its next burst start, or at once when idle. The committed set changes
