@@ -315,7 +315,20 @@ module ring_chain_tb;
     wait_status("commit_after_reject", 0, STATUS_IDLE);
     check_core("core_commit_after_reject", 0);
 
-    // Counters, past the wrap on one of them
+    // Counters at 2**k - 1, where Gray bit k - 1 alone is set, so that each
+    // synchronized bit is read alone
+    for (int k = 1; k <= 8; k++) begin
+      for (int n = 0; n < RING_NODES; n++) begin
+        pulse_counters(n, 1 << (k - 1), 1 << (k - 1));
+      end
+      repeat (3) @(posedge ring_clk);
+      for (int n = 0; n < RING_NODES; n++) begin
+        ring_expect("counter_bits", n, 7'h20, model_bursts[n]);
+        ring_expect("counter_bits", n, 7'h21, model_malformed[n]);
+      end
+    end
+
+    // Counters past the wrap
     pulse_counters(0, 300, 7);
     pulse_counters(1, 5, 259);
     repeat (3) @(posedge ring_clk);

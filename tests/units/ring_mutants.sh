@@ -93,6 +93,10 @@ mutant offer_ignores_ack sccc_ring_node.sv \
   "assign outstanding  = offer || ack_sync;" "assign outstanding  = offer;"
 mutant committed_scale_reset_zero sccc_ring_node.sv \
   "committed_scale <= DEFAULT_SCALE;" "committed_scale <= 5'd0;"
+mutant bursts_sync_narrow sccc_ring_node.sv \
+  "sccc_sync #(.WIDTH(8)) u_bursts_sync" "sccc_sync #(.WIDTH(7)) u_bursts_sync"
+mutant malformed_sync_narrow sccc_ring_node.sv \
+  "sccc_sync #(.WIDTH(8)) u_malformed_sync" "sccc_sync #(.WIDTH(7)) u_malformed_sync"
 
 # Core side
 mutant take_without_offer sccc_config_capture.sv \
